@@ -1,0 +1,485 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : Camphor-DDM correlator specification
+.. ----------------------------------------------------------------------------
+
+==========================================
+Camphor-DDM delay-Doppler map correlator
+==========================================
+
+1 Design
+========
+
+Camphor-DDM forms delay-Doppler maps of the GPS L1 C/A signal reflected from
+one tracked specular point. It takes the reflected-antenna sample stream at
+20.46 Msps, passes it on unchanged to the next correlator of the chip, and
+accumulates a map of 64 lags by 6 Doppler bins (384 cells). Each map cell is
+the power of a coherent sum, added over a configured number of coherent
+intervals. The compute clock ``clk`` runs at 122.76 MHz, six times the sample
+rate, so each sample is processed in six cycles, one Doppler bin a cycle, and
+every cycle performs 64 complex despread-accumulates.
+
+The block has two levels. The tile ``ddm_tile`` is a hardened partition placed
+four times in a row (``u_tile0`` to ``u_tile3``, west to east) from one layout.
+Each tile holds a 16-lag code delay segment, two carrier rotators and 16 lag
+accumulators. The top ``ddm_top`` holds the sample input and output registers,
+the block timer, the code generator, the steering unit, the configuration ring,
+four coherent integrator slices, the power detector, the map stream and ten
+SRAMs.
+
+The sizing parameter is ``LAGS_PER_TILE`` (L) in ``ddm_pkg``, even, from 12 to
+20, currently 16. Map depth and SRAM occupancy scale with it. Figures below are
+for L = 16 unless a formula is given.
+
+1.1 Main figures
+----------------
+
+The main figures of the block are listed in the following table.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+Compute clock ``clk``             122.76 MHz (8.1459 ns)
+Ring clock ``ring_clk``           25 MHz, asynchronous to ``clk``
+Sample rate                       20.46 Msps, one strobe in six cycles
+Lags                              4L = 64, spaced 0.2 chip (4 samples)
+Doppler bins                      6 per lag
+Map                               24L = 384 cells of 32 bits
+Block                             31 samples (186 cycles)
+Coherent interval                 16 to 2640 blocks (1 ms = 660 blocks)
+Pass-through latency              10 cycles, fixed
+Tile west edge to accumulator     6 cycles, fixed
+Despread-accumulates per cycle    4L = 64
+================================  ==========================================
+
+2 Data flow
+===========
+
+2.1 Sample chain
+----------------
+
+A sample is a 2-bit sign/magnitude value for each of I and Q. Bit 1 is the
+sign (1 is negative) and bit 0 the magnitude (0 means 1, 1 means 3), so a
+component is one of -3, -1, 1 and 3.
+
+``sample_in_strobe`` marks a sample for one cycle. Strobes must be at least six
+cycles apart. In normal operation they are exactly six cycles apart, which is
+the rate that the throughput figures assume. A longer gap is allowed and
+changes nothing but the throughput.
+
+The top's input register takes ``sample_in_*`` in every cycle. The block timer
+and the code generator add three fields to each strobed sample there: the code
+chip, ``dump`` (the first sample of a 31-sample block) and ``epoch`` (the first
+sample of a coherent interval). The chain of strobe, I, Q, chip, dump and epoch
+then runs west to east through the four tiles, two registers in each tile, and
+leaves through the top's output register. The pass-through registers (strobe,
+I and Q) have no reset, so ``sample_out_*`` equals ``sample_in_*`` delayed by
+exactly 10 cycles in every state, including during and after a compute reset.
+
+The pipeline of one sample is listed in the following table. Cycle 0 is the
+cycle in which the sample is on ``sample_in_*``, and a register loaded at the
+end of cycle k holds the value in cycle k + 1.
+
+=====  ================================  ==================================================
+Cycle  Unit                              Action
+=====  ================================  ==================================================
+1      top input register                sample registered, chip, dump and epoch added
+2      tile 0 west register              chain registered at the tile's west edge
+3      tile 0 east register              chain registered at the tile's east edge
+2t+2   tile t west register              (t = 0 to 3)
+7      tile 0 accumulators               bin 0 of the sample accumulated (tile cycle 6)
+10     top output register               ``sample_out_*`` driven
+=====  ================================  ==================================================
+
+2.2 Tile timing
+---------------
+
+Inside a tile, cycles are counted from the cycle in which the sample is on the
+tile's ``west_*`` pins (tile cycle 0). The west register holds it in tile cycle
+1. The rotator forms the bin phase (cycle 2), reads the sine/cosine table
+(cycle 3), forms the complex product (cycle 4) and rounds and saturates it
+(cycle 5). Bin 0 of the sample is in its accumulator register in tile cycle 6,
+and bins 1 to 5 follow in cycles 7 to 11. This latency of 6 cycles is fixed.
+
+The west register is loaded by the next strobe six cycles later, while bins 3
+to 5 of the sample are still in the rotator. The tile therefore holds each
+sample's I, Q and chip beside the rotator for its six bins, and advances the
+code delay segment at the end of tile cycle 10, in the cycle in which bin 5 of
+the sample is accumulated. Every bin of every lag therefore uses its own
+sample's I, Q and chips.
+
+2.3 Code delay and lags
+-----------------------
+
+Each tile holds a code delay segment of 4L chips. Lag l of tile t is global lag
+g = tL + l, and it correlates sample n with the chip that the code generator
+attached to sample n - 4g. Lag spacing is 4 samples, which is 0.2 chip at the
+nominal code rate (20 samples a chip). The chip on a tile's ``west_code`` is
+the chip of sample n - 4Lt, and the chip that the tile sends on ``east_code``
+is 4L samples older again. Chips of samples before the last compute reset are
+taken as 0.
+
+2.4 Carrier rotators
+--------------------
+
+Each tile has rotator A for lags 0 to L/2 - 1 and rotator B for lags L/2 to
+L - 1. Rotator r of the block (r = 2t for A of tile t, 2t + 1 for B) holds
+32-bit registers for phase, frequency, rate, bin spacing and bin offset. For
+each sample n, in the order of the samples:
+
+- bin k (0 to 5) uses the phase ``theta = phase(n) + k * offset(n)`` modulo
+  2^32, and the table index is ``theta[31:24]``;
+- after the sample, ``phase(n+1) = phase(n) + frequency(n)``,
+  ``frequency(n+1) = frequency(n) + rate`` and
+  ``offset(n+1) = offset(n) + spacing``, all modulo 2^32.
+
+At an epoch sample that loads a steering set (section 2.7), the rotator takes
+phase, frequency, rate and spacing from its stored words, and offset 0, before
+the sample is used. All registers are zero after a compute reset.
+
+The table holds ``sin[i] = round(127 sin(2 pi i / 256))`` and
+``cos[i] = round(127 cos(2 pi i / 256))`` for i = 0 to 255, as 8-bit signed
+values. No entry is a tie.
+
+For a sample with components I and Q, the rotated sample is
+
+- ``x = I cos[i] + Q sin[i]`` and ``y = Q cos[i] - I sin[i]`` (at most 762 in
+  magnitude);
+- each rounded to nearest with ties up and saturated to 5 bits signed:
+  ``r = min(15, max(-16, floor((x + 16) / 32)))``.
+
+2.5 Lag accumulators and drain
+------------------------------
+
+Each lag despreads the rotated sample by its chip (chip 1 negates both
+components) and adds it into the register of the current bin. Each lag has six
+complex bin registers of 10 bits a component. A partial sum over 31 samples is
+at most 496 in magnitude, so 10 bits are exact.
+
+On a dump sample, each bin's register restarts from the sample's own product
+and its previous value is copied into the bin's drain register. The drain
+registers of the tile then leave one a cycle on ``drain_*`` in lag-major order
+(lag 0 bins 0 to 5, then lag 1, and so on), 6L words in 6L consecutive cycles.
+``drain_valid`` is first high in tile cycle 11 after the dump sample was on
+``west_*``, in the cycle after bin 5 of the dump sample is accumulated.
+``drain_epoch`` is high with every word of a drained block whose first sample
+was an epoch sample, and low otherwise. Because a block lasts 186 cycles, a
+drain always ends before the next dump.
+
+The first dump after a compute reset drains a block that did not start with a
+dump. Its ``drain_epoch`` is low.
+
+2.6 Code generator
+------------------
+
+The code generator is a GPS L1 C/A generator. G1 has the feedback
+polynomial 1 + x^3 + x^10 and G2 has 1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10,
+both starting from all ones at chip 0. The chip is G1's output XOR the two G2
+taps that the PRN selects (the standard phase selector assignment of PRN 1 to
+32). The configuration field ``prn_index`` (0 to 31) selects PRN
+``prn_index + 1``.
+
+A 32-bit code NCO gives one chip per sample. Its phase is a fraction of a chip
+and its rate, in chips per sample times 2^32, is below one chip per sample. For
+each sample n the chip is the generator's output, and then
+``{carry, fraction(n+1)} = fraction(n) + rate``, and G1 and G2 step once if
+carry is set.
+
+The code phase word gives a whole chip number in bits 31:22 and a fraction of a
+chip in bits 21:0. At an epoch sample that loads a steering set, G1 and G2 take
+the state of that chip number (1023 gives the state of chip 0), the NCO
+fraction takes ``{phase[21:0], 10'b0}`` and the rate takes the code rate word,
+before the sample's chip is formed. The G1 and G2 states are computed ahead by
+a ten-step jump during the last block of the interval, so any chip number can
+be loaded at any epoch.
+
+After a compute reset, G1 and G2 are all ones, the fraction and the rate are
+zero and the PRN index is 0.
+
+2.7 Block timer, steering and load points
+-----------------------------------------
+
+The block timer counts strobed samples while the compute domain is out of
+reset. Sample 0 of a block carries ``dump``. The first strobe after a compute
+reset is sample 0 of block 0 of an interval. An interval has ``length``
+blocks, where ``length`` is the active coherent length (16 after a reset).
+
+Settings travel as one set. A set is the configuration part of the ring
+(section 4.3): the model set (phase, frequency, rate and spacing of the eight
+rotators, code phase and code rate), ``prn_index``, ``length``,
+``incoherent_count`` and ``power_shift``. A set written by the ring becomes
+pending in the compute domain some cycles later (section 4.4).
+
+The steering unit acts at two points of each interval.
+
+Freeze. On the first sample of the last block of an interval (block
+``length`` - 1), if a set is pending, the steering unit freezes it together
+with the newest residual from the ``steer_`` link, and the set is no longer
+pending. It then sends the 32 rotator words down the word chain in the
+following 32 cycles, with the residual added to each rotator's phase word
+modulo 2^32. A residual is used once. With no residual received since the
+previous freeze, the residual added is 0. If no set is pending at the freeze
+and the correlator is tracking, the missed-update count rises by one,
+saturating at 65535.
+
+Load. On the first sample of the next interval, if a set was frozen, the epoch
+sample loads it: the rotators load their words, the code generator loads the
+PRN index, code phase and code rate, and the block timer takes the new length.
+The new ``incoherent_count`` and ``power_shift`` become the map settings in
+effect from this interval (section 2.9). From the first loading epoch on, the
+correlator is tracking until the next compute reset.
+
+The first sample of an interval carries ``epoch`` only when it loads a set or
+the correlator is tracking. Before the first loading epoch after a reset, no
+sample carries ``epoch``, so no bank opens and no unsteered interval reaches a
+map. A set that becomes pending after the freeze of an interval is frozen one
+interval later. With no new set, the rotators, the code NCO and the settings
+run on unchanged.
+
+The load points are summarized in the following table.
+
+=====================================  =============================================
+Setting                                Takes effect
+=====================================  =============================================
+rotator words, code phase and rate     at the epoch after the freeze that took them
+``prn_index``, ``length``              at the same epoch
+``incoherent_count``, ``power_shift``  at the first interval of a map whose epoch
+                                       is at or after that epoch
+residual (``steer_data``)              frozen with the next set, added to its phases
+=====================================  =============================================
+
+A value in ``length`` below 16 is taken as 16, and one above 2640 as 2640. A
+``power_shift`` above 8 is taken as 8. An ``incoherent_count`` of 0 is taken
+as 1.
+
+2.8 Coherent integrator
+-----------------------
+
+Each tile's drain goes to its own integrator slice at the top. The slice owns
+the tile's I and Q SRAMs (two-port, 256 words of 32 bits). Each holds two
+banks, one for each interval parity. The address of a cell is
+``bank * 128 + cell``, where cell (0 to 6L - 1) is the position in drain order.
+
+For each drained word the slice reads the cell on port B, adds the 10-bit
+partial sum to the 24-bit coherent sum, and writes the result on port A three
+cycles later. In a block with ``drain_epoch`` high the slice changes to the
+other bank and adds to zero. The coherent sum over 2640 blocks is at most
+1,309,440 in magnitude, so 24 bits are exact. The sum is stored sign-extended
+to 32 bits.
+
+After a compute reset a slice ignores drained words until the first block with
+``drain_epoch`` high, which opens a bank. Banks are opened only this way, so
+power-up contents and partial blocks never reach the detector.
+
+2.9 Power detector and maps
+---------------------------
+
+When every slice has opened a new bank, the detector reads the finished bank of
+each slice in turn (slice 0 to 3, cells in drain order), one cell a cycle with
+I and Q together, in cycles in which that slice's tile is not draining. For
+each cell it forms
+
+- ``a = sat16(round(I >> s))`` and ``b = sat16(round(Q >> s))``, where s is the
+  power shift (0 to 8) and round adds 2^(s-1) before an arithmetic shift for
+  s > 0;
+- ``p = a^2 + b^2`` (at most 2^31);
+- the map cell, ``p`` in the first interval of a map and
+  ``min(2^32 - 1, cell + p)`` in the others.
+
+The accumulating power map is held in one of the two single-port power SRAMs,
+two cells to a 64-bit word (even cell in bits 31:0). Word w holds map cells 2w
+and 2w + 1.
+
+A map holds ``incoherent_count`` consecutive intervals. The first map after a
+reset starts at the first loading epoch. The count and the shift of a map are
+those in effect at the epoch of its first interval, and they hold for the whole
+map. A setting that changes during a map applies from the next map.
+
+After the detector's last write of a map's last interval, the two power SRAMs
+swap and the finished map starts to stream. If the previous map is still
+streaming at that point, the new map is dropped, the overflow count rises by
+one (saturating at 65535) and the next map starts clean in the same SRAM. The
+map count rises by one for each map that starts to stream (modulo 2^16).
+
+2.10 Map order and stream
+-------------------------
+
+Map cell j (0 to 24L - 1) is global lag g = floor(j / 6), bin k = j mod 6. A
+map leaves on ``map_tdata`` as 24L beats in cell order, one 32-bit power value
+a beat, with ``map_tlast`` on the last beat. The stream follows the AXI4-Stream
+rules: ``map_tdata`` and ``map_tlast`` are stable while ``map_tvalid`` is high
+and ``map_tready`` low, and ``map_tvalid`` stays high until the beat is taken.
+
+3 Memories
+==========
+
+The ten SRAMs are the kit's macros behind the wrappers ``ddm_sram_2p`` and
+``ddm_sram_1p``, which tie ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs
+inactive and the bit masks to ones. Every SRAM output is registered at the
+macro with no logic in front, so read data is available two cycles after the
+address.
+
+==============  ===================================  =====  ========================================  ==========
+Wrapper         Macro                                Count  Use                                       Words used
+==============  ===================================  =====  ========================================  ==========
+``ddm_sram_2p`` RM_IHPSG13_2P_256x32_c2_bm_bist      8      I and Q coherent sums of a tile, 2 banks  2 x 6L
+``ddm_sram_1p`` RM_IHPSG13_1P_256x64_c2_bm_bist      2      power map, ping-pong                      12L
+==============  ===================================  =====  ========================================  ==========
+
+The access rules are part of the interface (doc/interface.rst, section 5) and
+are checked by assertions in the wrappers and the top.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed in the following table.
+
+==============  =============================================================
+Name            Value
+==============  =============================================================
+``clk``         compute clock, 122.76 MHz in ``func``, 25 MHz in ``shift``
+``ring_clk``    ring clock, 25 MHz, asynchronous to ``clk``
+``func``        functional mode, ``scan_en`` = 0 and ``test_mode`` = 0
+``shift``       scan shift, ``scan_en`` = 1 and ``test_mode`` = 1
+==============  =============================================================
+
+Every flip-flop is scanned. Clock gates are ``ddm_clock_gate`` cells whose test
+enable is ``scan_en``. ``test_mode`` bypasses both reset synchronizers, so the
+resets come straight from their pins in test. The tile has no reset
+synchronizer and no ``test_mode`` port, because its reset comes from the top's
+synchronizer.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the compute domain, and ``ring_rst_n`` the ring domain. Each
+asserts asynchronously and is released through ``ddm_reset_sync`` two cycles
+of its own clock after the pin rises. The minimum lengths are listed in the
+following table.
+
+=============  ==================  ==========================================================
+Reset          Minimum length      Reason
+=============  ==================  ==========================================================
+``rst_n``      16 ``clk`` cycles   the ring side must see compute-ready low (three
+                                   ``ring_clk`` edges), and the inputs must be driven so
+                                   that ``sample_out_*`` holds known values afterwards
+``ring_rst_n`` 4 ``ring_clk``      the synchronizer and the handshake return to idle
+=============  ==================  ==========================================================
+
+A compute reset alone does the following.
+
+- The pass-through continues, so ``sample_out_*`` is unaffected.
+- The block timer, code generator, rotators, accumulators, slices, detector and
+  stream return to their reset state. Strobes are ignored while the reset is
+  asserted. A map in flight is truncated without ``map_tlast``.
+- ``steer_ready`` is low, the pending residual and the pending set are
+  dropped, and the correlator is no longer tracking.
+- The ring side sees compute-ready fall, and sends its newest committed set
+  again when it rises, so the correlator returns to its configuration without
+  a new ``ring_update``. The first map after the reset starts at the first
+  epoch that loads that set.
+
+A ring reset alone does the following.
+
+- The ring chain, the request and the committed-set flag are cleared, and
+  ``ring_so`` is low. The committed data registers have no reset, so a set
+  being captured by the compute side is never torn.
+- The compute side keeps its settings and its pending set, and carries on.
+- No set is sent again until the next ``ring_update``.
+
+4.3 Configuration ring
+----------------------
+
+The ring is a shift chain of ``RING_BITS`` = 1174 bits through the block,
+status part first. ``ring_shift`` moves it one bit toward ``ring_so``,
+``ring_capture`` loads the status part, and ``ring_update`` commits the
+configuration part. The layout, the bit order and the rules for the ring
+controller are in doc/interface.rst, section 3.
+
+4.4 Ring crossing
+-----------------
+
+The ring and the compute domain meet only inside ``ddm_ring``. The committed
+set crosses as held data under a four-phase request and acknowledge, each
+through a ``ddm_sync`` two-flop synchronizer.
+
+- The ring side raises the request only while the synchronized compute-ready is
+  high and the acknowledge is low, and holds the committed set stable from the
+  request until it sees the acknowledge.
+- The compute side captures the set into its pending copy when it sees the
+  request, raises the acknowledge, and drops it when the request falls. It
+  waits with the capture while the steering unit freezes and sends a set (33
+  cycles), so a pending set never changes while it is used.
+- A ``ring_update`` that arrives while the ring side holds the committed set is
+  remembered, and it is committed and sent once the hold ends. A newer update
+  replaces a remembered one.
+- Each rise of the synchronized compute-ready sends the newest committed set
+  again.
+
+Status (the three counts and the tracking flag) crosses the other way under a
+second four-phase handshake that runs continuously, so the status that
+``ring_capture`` loads is at most about 1 us old.
+
+5 Ports
+=======
+
+The ports of both levels, their edges and their timing are listed in
+doc/interface.rst.
+
+6 Floorplan
+===========
+
+The outline is about 4.36 mm by 1.52 mm. The four tiles sit in a row along the
+south edge, each about 1,050 um by 900 um, with channels of 20 um. The top
+region north of them is stacked from south to north as listed in the following
+table.
+
+==================  ===========  ====================================================
+Row                 Height (um)  Contents
+==================  ===========  ====================================================
+spine row           25           clock spine buffers, access to the tiles' north pins
+I row               137          each tile's I SRAM above its tile, pins north
+integrator channel  about 70     the four integrator slices
+Q row               137          each tile's Q SRAM, pins south
+logic band          about 100    detector, steering, code generator, block timer
+power row           119          both power SRAMs, pins south, ring and map stream
+                                 beside them
+==================  ===========  ====================================================
+
+The sample input and the steering link sit on the west edge, the sample output
+on the east edge, and the map stream and the ring on the north edge. Tiles
+route on Metal1 to Metal4 under Metal5 straps, which are their supply pins. The
+top routes on Metal1 to Metal5, with its grid on Metal5, TopMetal1 and
+TopMetal2. The static IR-drop limit of 3% per rail is shared as 2.0% inside
+the tile and 1.0% at the top.
+
+``clk`` enters at the north edge centre and runs to a spine in the spine row,
+which feeds each tile's clock pin, the top's logic, and the SRAMs through an
+early branch about 1 ns ahead of the logic, which gives the SRAM read path its
+margin and the SRAM inputs their hold time. The tile's own insertion delay is
+held to about 2 ns, so the balanced top stays within 5.1 ns at the sample port
+registers.
+
+7 Timing
+========
+
+The block is timed at slow_1p08V_125C with 5% on-chip variation, 0.25 ns of
+setup uncertainty and 50 ps of hold uncertainty, at 8.1459 ns. The port budgets
+are listed in the following table, counted from the mean clock arrival at the
+port registers.
+
+=====================  =========  =============================
+Ports                  Budget     Other side
+=====================  =========  =============================
+``sample_in_*``        2.9 ns in  front-end interface
+``sample_out_*``       3.3 ns out next correlator
+``steer_*``            4.1 ns     residual link
+``map_*``              4.4 ns     map stream sink
+``ring_*``             18 ns      ring controller, of 40 ns
+scan ports (shift)     20 ns      tester
+=====================  =========  =============================
+
+The only clock crossing is the ring crossing (section 4.4). Its paths are
+bounded by a maximum delay of one compute period and carry no hold check.
