@@ -189,10 +189,10 @@ Meeting                                           Outcome
                                                   waits in those cycles
 1P SRAM, detector and stream                      one owner at a time by the ping-pong state, swapped only
                                                   when the stream is idle (assertion in ``ddm_top``)
-1P SRAM, detector read and write                  fixed alternating slots: a word is read, then written two
+1P SRAM, detector read and write                  fixed alternating slots: a word is read, then written three
                                                   cycles later, never both in one cycle
 steering words against the epoch                  words are sent in the 32 cycles after the freeze, so every
-                                                  tile holds its words 150 cycles before its epoch sample
+                                                  tile holds its words over 130 cycles before its epoch sample
 ring update against a transfer in flight          remembered and committed when the hold ends, then sent
 ring set arriving during freeze and send          captured after the send, pending for the next freeze
 residual arriving in the freeze cycle             kept for the next freeze
