@@ -35,8 +35,17 @@
     "files": ["tb/ddm_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=steering",
+      "+test=settings",
+      "+test=stream",
+      "+test=compute_reset",
+      "+test=ring_reset",
+      "+test=reset_offsets",
+      "+test=ring_offsets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ddm_model.py",
