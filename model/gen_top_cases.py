@@ -8,6 +8,7 @@ import copy
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -28,6 +29,11 @@ UPDATE_QUIET    = 16
 PENDING_DELAY   = 20             # ring_update to pending set: 12 ring cycles plus 33 clk cycles
 DETECT_DELAY    = 8 * BLOCK_SAMPLES
 STATUS_WINDOW   = DETECT_DELAY + 40
+
+def lags_per_tile():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "ddm_pkg.sv")
+    return int(re.search(r"LAGS_PER_TILE\s*=\s*(\d+)", open(path).read()).group(1))
+
 
 # Event kinds and flags, as in the testbench
 EV_END, EV_RESIDUAL, EV_RESET, EV_TREADY = 0x00, 0x01, 0x02, 0x03
@@ -764,7 +770,7 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the top testbench cases.")
     parser.add_argument("names", nargs="*", default=list(SCENARIOS))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
-    parser.add_argument("--lags", type=int, default=16)
+    parser.add_argument("--lags", type=int, default=lags_per_tile())
     arguments = parser.parse_args()
     for name in arguments.names:
         scenario, seed = SCENARIOS[name]

@@ -28,7 +28,10 @@ export SYNTH_BLACKBOXES       = ddm_tile
 # two-port one.
 SRAMS                         = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS        = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
-export ADDITIONAL_LIBS        = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS    = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS   = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS   = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS        = $(ADDITIONAL_TYP_LIBS)
 export ADDITIONAL_GDS         = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # ----------------------------------------------------------------------------

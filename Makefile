@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, floorplan and placement of tile and block
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Threads are pinned so that placement repeats from run to run.
+NUM_CORES   ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+export NUM_CORES FLOW_HOME
+
+# Yosys's ABC hangs with a long TMPDIR.
+export TMPDIR := /tmp
+
+BUILD       ?= build
+export BUILD_ROOT := $(BUILD)
+TILE        := $(BUILD)/ddm_tile
+TOP         := $(BUILD)/ddm_top
+RTL         := $(wildcard rtl/*.sv)
+COMMON      := flow/common.tcl flow/plan.tcl
+OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-views tile-early \
+        top-synth top-floorplan top-gpl top-place top-early flow-check \
+        check-floorplan check-floorplan-top check-floorplan-fails pictures clean
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+tile-synth:      $(TILE)/1_synth.v
+tile-floorplan:  $(TILE)/2_floorplan.odb
+tile-gpl:        $(TILE)/5_gpl.odb
+tile-place:      $(TILE)/placed.odb
+tile-views:      $(TILE)/ddm_tile.lef $(TILE)/ddm_tile_slow.lib $(TILE)/ddm_tile_fast.lib $(TILE)/ddm_tile_typ.lib
+
+top-synth:       $(TOP)/1_synth.v
+top-floorplan:   $(TOP)/2_floorplan.odb
+top-gpl:         $(TOP)/5_gpl.odb
+top-place:       $(TOP)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis (ORFS)
+# ----------------------------------------------------------------------------
+# Only the netlist is taken from ORFS. The stages below read it themselves.
+# The tile's black-box instances keep the parameters that slang saw, which
+# OpenROAD's Verilog reader refuses, so they are dropped from the netlist.
+$(BUILD)/%/1_synth.v: flow/%/config.mk $(RTL) constraints/%_func.sdc
+	mkdir -p $(@D)/logs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	  WORK_HOME=$(abspath $(@D))/orfs NUM_CORES=$(NUM_CORES) \
+	  $(abspath $(@D))/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v 2>&1 | tee $(@D)/logs/1_synth.log
+	perl -0pe 's/\bddm_tile\s+#\((?:[^()]|\([^()]*\))*\)\s*/ddm_tile /g' \
+	  $(@D)/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v > $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan, power grid and placement
+# ----------------------------------------------------------------------------
+define stage
+	mkdir -p $(@D)/logs
+	LEVEL=$* $(OPENROAD) -log $(@D)/logs/$(basename $(@F)).log $(1)
+endef
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/%/floorplan.tcl $(COMMON) constraints/%_func.sdc
+	$(call stage,flow/$*/floorplan.tcl)
+
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/scan_replace.tcl $(COMMON)
+	$(call stage,flow/scan_replace.tcl)
+
+$(BUILD)/%/4_pdn.odb: $(BUILD)/%/3_scan.odb flow/%/pdn.tcl $(COMMON)
+	$(call stage,flow/$*/pdn.tcl)
+
+$(BUILD)/%/5_gpl.odb: $(BUILD)/%/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON)
+	$(call stage,flow/global_place.tcl)
+
+$(BUILD)/%/6_place.odb: $(BUILD)/%/5_gpl.odb flow/detail_place.tcl $(COMMON)
+	$(call stage,flow/detail_place.tcl)
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/6_place.odb flow/duplicate.tcl $(COMMON)
+	$(call stage,flow/duplicate.tcl)
+
+# The block places the tile by its abstract and its timing views.
+$(TOP)/2_floorplan.odb: $(TILE)/ddm_tile.lef $(TILE)/ddm_tile_slow.lib $(TILE)/ddm_tile_fast.lib $(TILE)/ddm_tile_typ.lib
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+# One session a corner, because with several corners loaded every view gets
+# the slow corner's clock to output.
+$(TILE)/ddm_tile.lef: $(TILE)/placed.odb flow/abstract.tcl $(COMMON)
+	mkdir -p $(@D)/logs
+	LEVEL=ddm_tile VIEW=lef $(OPENROAD) -log $(@D)/logs/abstract_lef.log flow/abstract.tcl
+
+$(TILE)/ddm_tile_%.lib: $(TILE)/placed.odb flow/abstract.tcl $(COMMON) constraints/ddm_tile_func.sdc
+	mkdir -p $(@D)/logs
+	LEVEL=ddm_tile VIEW=$* $(OPENROAD) -log $(@D)/logs/abstract_$*.log flow/abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+check-floorplan: $(TILE)/placed.odb
+	LEVEL=ddm_tile $(OPENROAD) -log $(TILE)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/placed.odb
+	LEVEL=ddm_top $(OPENROAD) -log $(TOP)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# A tile with one pin moved off its edge must be refused.
+check-floorplan-fails: $(TILE)/placed.odb
+	LEVEL=ddm_tile $(OPENROAD) -log $(TILE)/logs/pin_moved.log tests/cases/floorplan_pin_moved.tcl
+	if LEVEL=ddm_tile CHECK_DB=$(TILE)/pin_moved.odb $(OPENROAD) -log $(TILE)/logs/check_floorplan_fails.log \
+	  scripts/check_floorplan.tcl; then echo "check_floorplan passed a moved pin"; exit 1; fi
+	grep -q "FAIL west_\* must be on the west edge: west_strobe on north" $(TILE)/logs/check_floorplan_fails.log
+
+# ----------------------------------------------------------------------------
+# Early sign-off and the landing check
+# ----------------------------------------------------------------------------
+tile-early: $(TILE)/placed.odb
+	signoff run signoff/ddm_tile.toml --early $(TILE)/placed.odb --out $(BUILD)/signoff-early-tile
+
+top-early: $(TOP)/placed.odb
+	signoff run signoff/ddm_top.toml --early $(TOP)/placed.odb --out $(BUILD)/signoff-early-top
+
+# The tile through global placement: the stages themselves stop on a
+# constraint that names nothing, an unconstrained endpoint, an illegal macro
+# or a loose supply. The floorplan check and the early sign-off follow.
+flow-check: $(TILE)/5_gpl.odb
+	LEVEL=ddm_tile CHECK_DB=$(TILE)/5_gpl.odb $(OPENROAD) -log $(TILE)/logs/check_floorplan_gpl.log \
+	  scripts/check_floorplan.tcl
+	signoff run signoff/ddm_tile.toml --early $(TILE)/5_gpl.odb --out $(BUILD)/signoff-early-tile-gpl
+
+# ----------------------------------------------------------------------------
+# Placement pictures for the run records
+# ----------------------------------------------------------------------------
+runs/%_placed.png: $(BUILD)/%/placed.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/logs/layout_boxes.log scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/$*/placed.boxes -rd png=$@ -rd width=800
+
+pictures: runs/ddm_tile_placed.png runs/ddm_top_placed.png
+
+clean:
+	rm -rf $(TILE) $(TOP) $(BUILD)/signoff-early-tile $(BUILD)/signoff-early-tile-gpl $(BUILD)/signoff-early-top
