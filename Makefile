@@ -23,7 +23,7 @@ RTL         := $(wildcard rtl/*.sv)
 COMMON      := flow/common.tcl flow/plan.tcl
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-views tile-early \
+.PHONY: test top-early-synth check-floorplan-fails-gpl tile-synth tile-floorplan tile-gpl tile-place tile-views tile-early \
         top-synth top-floorplan top-gpl top-place top-early flow-check \
         check-floorplan check-floorplan-top check-floorplan-fails pictures clean
 
@@ -113,11 +113,25 @@ check-floorplan-fails: $(TILE)/placed.odb
 	  scripts/check_floorplan.tcl; then echo "check_floorplan passed a moved pin"; exit 1; fi
 	grep -q "FAIL west_\* must be on the west edge: west_strobe on north" $(TILE)/logs/check_floorplan_fails.log
 
+# The same refusal on the globally placed tile, for the landing check
+check-floorplan-fails-gpl: $(TILE)/5_gpl.odb
+	LEVEL=ddm_tile START_DB=$(TILE)/5_gpl.odb $(OPENROAD) -log $(TILE)/logs/pin_moved.log tests/cases/floorplan_pin_moved.tcl
+	if LEVEL=ddm_tile CHECK_DB=$(TILE)/pin_moved.odb $(OPENROAD) -log $(TILE)/logs/check_floorplan_fails.log \
+	  scripts/check_floorplan.tcl; then echo "check_floorplan passed a moved pin"; exit 1; fi
+	grep -q "FAIL west_\* must be on the west edge: west_strobe on north" $(TILE)/logs/check_floorplan_fails.log
+
 # ----------------------------------------------------------------------------
 # Early sign-off and the landing check
 # ----------------------------------------------------------------------------
 tile-early: $(TILE)/placed.odb
 	signoff run signoff/ddm_tile.toml --early $(TILE)/placed.odb --out $(BUILD)/signoff-early-tile
+
+top-early-synth: $(TOP)/1_synth.v
+	signoff run signoff/ddm_top.toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff-early-top-synth
+
+# The README's test command: every landing check, with a closing count
+test:
+	scripts/landing_checks.sh
 
 top-early: $(TOP)/placed.odb
 	signoff run signoff/ddm_top.toml --early $(TOP)/placed.odb --out $(BUILD)/signoff-early-top

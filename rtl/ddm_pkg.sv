@@ -5,7 +5,7 @@
 package ddm_pkg;
 
   // Sizing
-  localparam int LAGS_PER_TILE   = 16;
+  localparam int LAGS_PER_TILE   = 12;
   localparam int TILES           = 4;
   localparam int BINS            = 6;
   localparam int LAGS            = TILES * LAGS_PER_TILE;

@@ -7,3 +7,5 @@ top-place-1,2026-12-24,ddm_top,placed,0.017,0.000,-0.648,,,512662,"21595 cells; 
 flow-check-1,2026-12-24,ddm_tile,gpl,,,,,,,"four planted faults each stop the flow; the floorplan check refuses a moved pin"
 top-place-2,2026-12-24,ddm_top,placed,0.031,0.000,-0.641,,,512564,"block scan chains run out and back from the west end; otherwise as top-place-1"
 top-place-3,2026-12-24,ddm_top,placed,0.144,0.000,-0.636,,,512782,"steer pins centred on the logic band; a rerun gave the same figures"
+tile-synth-2,2026-12-24,ddm_tile,synth,,,,,,294953,"15868 cells without ABC buffers and ties (3772 flops, 39 clock gates) at LAGS_PER_TILE = 12"
+tile-place-3,2026-12-24,ddm_tile,placed,-0.091,-0.724,0.010,,,361429,"17484 cells at LAGS_PER_TILE = 12 on the L = 16 outline (utilization 38.8%); reg2reg +1.073"

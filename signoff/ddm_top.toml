@@ -32,6 +32,13 @@ lef  = "build/ddm_tile/ddm_tile.lef"
 gds  = "build/ddm_tile/6_final.gds"
 lib  = { slow = "build/ddm_tile/ddm_tile_slow.lib", typical = "build/ddm_tile/ddm_tile_typ.lib", fast = "build/ddm_tile/ddm_tile_fast.lib" }
 
+# Scan ports in functional mode, held by case analysis; half the period each side
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.07]
+output_ns = [0.0, 4.07]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
