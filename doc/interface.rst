@@ -80,8 +80,11 @@ Port                    Dir  Width  Edge                            Use
 registers have no reset. ``east_dump`` and ``east_epoch`` repeat the west
 inputs two cycles later and are low during reset. ``east_code`` goes with the
 sample on ``east_*`` and is the chip that arrived on ``west_code`` 4L strobes
-earlier, or 0 if fewer than 4L strobes have arrived since the reset. A tile
-ignores ``west_dump``, ``west_epoch`` and ``west_code`` without a strobe.
+earlier, or 0 if fewer than 4L strobes have arrived since the reset.
+``east_code`` is defined only with ``east_strobe``. A tile ignores
+``west_dump``, ``west_epoch`` and ``west_code`` without a strobe, and it
+ignores a strobe that was on ``west_strobe`` while ``rst_n`` was low. A strobe
+in the first cycle after ``rst_n`` rises is taken.
 
 2.2 Word chain through a tile
 -----------------------------
@@ -90,7 +93,9 @@ Each tile keeps the last eight words that arrived on ``west_steer_*``. A word
 that arrives pushes the oldest kept word out, and that word leaves on
 ``east_steer_*`` two cycles later with ``east_steer_valid`` high. Of the last
 eight words, in order of arrival, the tile takes rotator A's phase, frequency,
-rate and spacing, then rotator B's.
+rate and spacing, then rotator B's. The kept words are zero after a reset,
+and until eight words have arrived these zero words are pushed out east with
+``east_steer_valid`` high, as the chain needs.
 
 A tile loads its two rotators from these words on the next ``west_epoch``
 sample after a word arrived, and not again until a new word arrives. Words
@@ -106,7 +111,9 @@ tile 3 - floor(w / 8).
 After a ``west_dump`` sample on ``west_*`` in tile cycle 0, ``drain_valid`` is
 high in tile cycles 11 to 10 + 6L and low otherwise. Word m of the drain is lag
 floor(m / 6), bin m mod 6, as 10-bit two's complement values. ``drain_epoch``
-is constant during a drain.
+is constant during a drain. A compute reset during a drain ends it at once.
+``drain_epoch``, ``drain_i`` and ``drain_q`` are defined only with
+``drain_valid``.
 
 3 Configuration ring
 ====================

@@ -12,23 +12,26 @@ Camphor-DDM delay-Doppler map correlator
 Camphor-DDM forms delay-Doppler maps of the GPS L1 C/A signal reflected from
 one tracked specular point. It takes the reflected-antenna sample stream at
 20.46 Msps, passes it on unchanged to the next correlator of the chip, and
-accumulates a map of 64 lags by 6 Doppler bins (384 cells). Each map cell is
+accumulates a map of 4L lags by 6 Doppler bins, where L is the number of lags
+in each tile (48 lags and 288 cells at L = 12). Each map cell is
 the power of a coherent sum, added over a configured number of coherent
 intervals. The compute clock ``clk`` runs at 122.76 MHz, six times the sample
 rate, so each sample is processed in six cycles, one Doppler bin a cycle, and
-every cycle performs 64 complex despread-accumulates.
+every cycle performs 4L complex despread-accumulates, one for each lag.
 
 The block has two levels. The tile ``ddm_tile`` is a hardened partition placed
 four times in a row (``u_tile0`` to ``u_tile3``, west to east) from one layout.
-Each tile holds a 16-lag code delay segment, two carrier rotators and 16 lag
+Each tile holds an L-lag code delay segment, two carrier rotators and L lag
 accumulators. The top ``ddm_top`` holds the sample input and output registers,
 the block timer, the code generator, the steering unit, the configuration ring,
 four coherent integrator slices, the power detector, the map stream and ten
 SRAMs.
 
 The sizing parameter is ``LAGS_PER_TILE`` (L) in ``ddm_pkg``, even, from 12 to
-20, currently 16. Map depth and SRAM occupancy scale with it. Figures below are
-for L = 16 unless a formula is given.
+20. It is set to 12, the value that brings the placed tile nearest its planned
+17,000 cells (15,868 cells at synthesis and 17,484 placed, against 19,291 and
+21,330 at L = 16). Map depth, SRAM occupancy and throughput scale with it.
+Figures below are for L = 12 unless a formula is given.
 
 1.1 Main figures
 ----------------
@@ -41,14 +44,14 @@ Figure                            Value
 Compute clock ``clk``             122.76 MHz (8.1459 ns)
 Ring clock ``ring_clk``           25 MHz, asynchronous to ``clk``
 Sample rate                       20.46 Msps, one strobe in six cycles
-Lags                              4L = 64, spaced 0.2 chip (4 samples)
+Lags                              4L = 48, spaced 0.2 chip (4 samples)
 Doppler bins                      6 per lag
-Map                               24L = 384 cells of 32 bits
+Map                               24L = 288 cells of 32 bits
 Block                             31 samples (186 cycles)
 Coherent interval                 16 to 2640 blocks (1 ms = 660 blocks)
 Pass-through latency              10 cycles, fixed
 Tile west edge to accumulator     6 cycles, fixed
-Despread-accumulates per cycle    4L = 64
+Despread-accumulates per cycle    4L = 48
 ================================  ==========================================
 
 2 Data flow
@@ -216,8 +219,9 @@ Freeze. On the first sample of the last block of an interval (block
 with the newest residual from the ``steer_`` link, and the set is no longer
 pending. It then sends the 32 rotator words down the word chain in the
 following 32 cycles, with the residual added to each rotator's phase word
-modulo 2^32. A residual is used once. With no residual received since the
-previous freeze, the residual added is 0. If no set is pending at the freeze
+modulo 2^32. A residual is used once, by the first freeze that takes a set
+after it arrived, and a freeze without a pending set leaves it waiting. With
+no residual waiting, the residual added is 0. If no set is pending at the freeze
 and the correlator is tracking, the missed-update count rises by one,
 saturating at 65535.
 
@@ -375,7 +379,9 @@ A compute reset alone does the following.
   stream return to their reset state. Strobes are ignored while the reset is
   asserted. A map in flight is truncated without ``map_tlast``.
 - ``steer_ready`` is low, the pending residual and the pending set are
-  dropped, and the correlator is no longer tracking.
+  dropped, the missed-update, overflow and map counts return to 0, and the
+  correlator is no longer tracking. ``steer_ready`` rises three ``clk``
+  cycles after ``rst_n`` rises.
 - The ring side sees compute-ready fall, and sends its newest committed set
   again when it rises, so the correlator returns to its configuration without
   a new ``ring_update``. The first map after the reset starts at the first
@@ -387,7 +393,11 @@ A ring reset alone does the following.
   ``ring_so`` is low. The committed data registers have no reset, so a set
   being captured by the compute side is never torn.
 - The compute side keeps its settings and its pending set, and carries on.
-- No set is sent again until the next ``ring_update``.
+- No set is sent again until the next ``ring_update``. A set whose
+  ``ring_update`` came less than 12 ``ring_clk`` cycles before the ring reset
+  may or may not reach the compute domain, but it is never torn.
+- The status copy in the ring domain reads 0 until the status handshake has
+  run once after the release (about 0.4 us).
 
 4.3 Configuration ring
 ----------------------
@@ -420,7 +430,9 @@ through a ``ddm_sync`` two-flop synchronizer.
 
 Status (the three counts and the tracking flag) crosses the other way under a
 second four-phase handshake that runs continuously, so the status that
-``ring_capture`` loads is at most about 1 us old.
+``ring_capture`` loads is at most about 1 us old. The map and overflow counts
+change when the detector finishes a map's last interval, up to 8 blocks after
+that interval ends.
 
 5 Ports
 =======
