@@ -44,7 +44,9 @@
       "+test=compute_reset",
       "+test=ring_reset",
       "+test=reset_offsets",
-      "+test=ring_offsets"
+      "+test=ring_offsets",
+      "+test=long_interval",
+      "+test=prn_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=arithmetic", "+test=chain", "+test=reset"]
+    "plusargs": ["+test=arithmetic", "+test=chain", "+test=reset", "+test=sweep"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ddm_model.py",

@@ -215,7 +215,28 @@ def test_reset(rng):
     return scenario
 
 
-TESTS = dict(arithmetic=test_arithmetic, chain=test_chain, reset=test_reset)
+def test_sweep(rng):
+    scenario = Scenario(rng, prn_index=rng.randrange(32), code_rate=0x3E000000)
+    scenario.reset(16)
+    scenario.idle(16)
+
+    # Both rotators on random words for many blocks, so that an error in the
+    # low bits of a frequency or rate grows until it moves a table index
+    for reload in range(2):
+        for n in range(BLOCK_SAMPLES):
+            scenario.sample()
+            if n == 4:
+                for k, word in enumerate(random_words(rng)):
+                    scenario.words.append((scenario.cycle + k, word))
+        scenario.block(epoch=True)
+        for _ in range(33):
+            scenario.block()
+    scenario.sample()
+    scenario.idle(6 * 20 * BINS)
+    return scenario
+
+
+TESTS = dict(arithmetic=test_arithmetic, chain=test_chain, reset=test_reset, sweep=test_sweep)
 
 
 # ----------------------------------------------------------------------------

@@ -111,6 +111,7 @@ class Case:
         self.signal_delay = 16
         self.signal_frequency = 0.0
         self.signal_amplitude = 0.7
+        self.noise = 1.0
         self.carrier = 0.0
         self.gap_chance = 0.0
 
@@ -150,8 +151,8 @@ class Case:
         amplitude = self.signal_amplitude * (1 - 2 * chip)
         self.carrier = (self.carrier + self.signal_frequency) % 1.0
         angle = 2 * math.pi * self.carrier
-        i_value = amplitude * math.cos(angle) + self.rng.gauss(0.0, 1.0)
-        q_value = amplitude * math.sin(angle) + self.rng.gauss(0.0, 1.0)
+        i_value = amplitude * math.cos(angle) + self.noise * self.rng.gauss(0.0, 1.0)
+        q_value = amplitude * math.sin(angle) + self.noise * self.rng.gauss(0.0, 1.0)
         return code_of(i_value), code_of(q_value)
 
     def point_signal(self, lag, frequency_word):
@@ -754,6 +755,65 @@ def scenario_ring_offsets(case):
     case.finish()
 
 
+def long_interval_steps(case, phase):
+    rng = case.rng
+    config = steering_set(rng, BASE_FREQUENCY, code_chip=77, code_fraction=0x3FFFFF, length=150,
+                          rate=0)
+    config.rotators = [(phase, frequency, rate, spacing) for _, frequency, rate, spacing in config.rotators]
+    case.point_signal(9, bin_frequency(BASE_FREQUENCY, 3))
+    case.signal_amplitude = 3.0
+    case.noise = 0.0
+    start(case, config)
+
+    # Once the long interval runs, a set with a length above the limit is
+    # frozen at its end and loaded, and the first map streams meanwhile
+    case.advance(case.index + case.samples_to_interval() + 20)
+    longest = steering_set(rng, BASE_FREQUENCY, code_chip=78, length=4095, rate=0)
+    case.shift(longest)
+    case.update()
+    case.advance(case.index + case.samples_to_interval() + 10)
+    case.finish()
+
+
+def scenario_long_interval(case):
+    # A noise-free signal over 150 blocks drives the peak cell's sums past
+    # the 16-bit range at a shift of 0. The rotator phase is chosen so that
+    # one sum passes it upwards and another downwards.
+    extremes = {}
+    for step in range(16):
+        phase = step << 28
+        trial = Case(case.name, case.seed, case.lags)
+        sums = []
+        detect = trial.main._detect
+        trial.main._detect = lambda interval, banks: (sums.extend(v for bank in banks for cell in bank for v in cell),
+                                                      detect(interval, banks))
+        long_interval_steps(trial, phase)
+        extremes[phase] = (max(sums), min(sums))
+        if max(sums) > 32767 and min(sums) < -32768:
+            break
+    else:
+        raise RuntimeError(f"{case.name}: no rotator phase saturates both ways: {extremes}")
+    print(f"  rotator phase {phase:08x}: coherent sums from {min(sums)} to {max(sums)}")
+    long_interval_steps(case, phase)
+
+
+def scenario_prn_sweep(case):
+    rng = case.rng
+    config = steering_set(rng, BASE_FREQUENCY, code_chip=12)
+    case.point_signal(27, bin_frequency(BASE_FREQUENCY, 1))
+    start(case, config)
+
+    # Every PRN that the other cases leave out, one set after the other, with
+    # the signal following the loaded code
+    for prn_index in (1, 2, 4, 5, 7, 8, 10, 12, 14, 15, 16, 18, 19, 20, 21, 22, 23, 24,
+                      25, 26, 27, 28, 29, 30, 31):
+        config = steering_set(rng, BASE_FREQUENCY, code_chip=rng.randrange(1023), prn_index=prn_index)
+        case.shift(config)
+        case.update()
+    case.advance(case.index + 2 * case.samples_to_interval())
+    case.finish()
+
+
 SCENARIOS = {
     "workload":      (scenario_workload, 1),
     "steering":      (scenario_steering, 2),
@@ -763,6 +823,8 @@ SCENARIOS = {
     "ring_reset":    (scenario_ring_reset, 6),
     "reset_offsets": (scenario_reset_offsets, 7),
     "ring_offsets":  (scenario_ring_offsets, 8),
+    "long_interval": (scenario_long_interval, 9),
+    "prn_sweep":     (scenario_prn_sweep, 10),
 }
 
 

@@ -51,3 +51,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after synthesis"
+
+# Coverage
+[[coverage.exclude]]
+module = "ddm_detector"
+text   = ["shift_clamped = (map_shift_setting > SHIFT_W'(MAX_SHIFT))"]
+reason = "the steering unit clamps power_shift to 8 when it loads map_shift_setting, so the detector's own clamp never fires"

@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# four_state_sim.sh : four-state power-up simulation of the top RTL
+# ----------------------------------------------------------------------------
+#
+# Usage: scripts/four_state_sim.sh [--demo-fail] [WORK_DIR]
+
+set -u
+
+demo=0
+if [ "${1:-}" = "--demo-fail" ]; then
+  demo=1
+  shift
+fi
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$(realpath -m "${1:-$root/build/four_state}")
+rm -rf "$work"
+mkdir -p "$work/rtl"
+
+fail() {
+  echo "FAIL $1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+# RTL copy
+files=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  || fail "design.json not read"
+for file in $files; do
+  cp "$root/$file" "$work/rtl/" || fail "$file missing"
+done
+
+# Icarus cannot index a packed array with a loop variable inside a constant
+# function. The jump table loop of the code generator is rewritten through
+# whole-matrix temporaries, which computes the same constants.
+python3 - "$work/rtl/ddm_code_gen.sv" <<'PYTHON' || fail "code generator workaround not applied"
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = """    for (int k = 1; k < JUMP_SLOTS; k++) begin
+      for (int j = 0; j < G_W; j++) begin
+        set[k][j] = apply_matrix(set[k-1], set[k-1][j]);
+      end
+    end"""
+new = """    for (int k = 1; k < JUMP_SLOTS; k++) begin
+      previous = set[k-1];
+      for (int j = 0; j < G_W; j++) begin
+        next[j] = apply_matrix(previous, previous[j]);
+      end
+      set[k] = next;
+    end"""
+if old in text:
+    text = text.replace(old, new).replace("    matrix_set_t set;\n",
+                                          "    matrix_set_t set;\n    matrix_t previous;\n    matrix_t next;\n", 1)
+    open(path, "w").write(text)
+PYTHON
+
+# Failure demonstration: map_tlast loses its reset
+if [ $demo -eq 1 ]; then
+  python3 - "$work/rtl/ddm_map_stream.sv" <<'PYTHON' || fail "demonstration patch not applied"
+import sys
+path = sys.argv[1]
+text = open(path).read()
+line = "      map_tlast  <= 1'b0;\n"
+if text.count(line) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(line, ""))
+PYTHON
+  echo "demonstration: map_tlast has no reset in $work/rtl/ddm_map_stream.sv"
+fi
+
+# Build and run with the kit's cell and SRAM models
+sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+sources=()
+for file in $files; do
+  sources+=("$work/rtl/$(basename "$file")")
+done
+iverilog -g2012 -DFUNCTIONAL -o "$work/four_state.vvp" -s four_state_tb \
+  "${sources[@]}" \
+  "$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v" \
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$root/tests/cases/four_state_top/four_state_tb.sv" > "$work/build.log" 2>&1 \
+  || fail "build failed, see $work/build.log"
+(cd "$root" && vvp -n "$work/four_state.vvp") > "$work/sim.log" 2>&1
+grep -vE "passed, [0-9]+ failed$|finish called" "$work/sim.log"
+result=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$work/sim.log" | tail -n 1)
+if ! [[ "$result" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+  fail "simulation ended without a result, see $work/sim.log"
+fi
+passed=${BASH_REMATCH[1]}
+failed=${BASH_REMATCH[2]}
+
+if [ $demo -eq 1 ]; then
+  echo "simulation of the patched copy: $result"
+  if [ "$failed" -gt 0 ] && grep -q "^FAIL map_tlast" "$work/sim.log"; then
+    echo "demonstration: the missing reset was found"
+    echo "1 passed, 0 failed"
+    exit 0
+  fi
+  fail "demonstration: the missing reset was not found"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
