@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : synthesis, floorplan and placement of tile and block
+# Makefile : synthesis, layout and checks of tile and block
 # ----------------------------------------------------------------------------
 
 SHELL       := /bin/bash
@@ -24,8 +24,9 @@ COMMON      := flow/common.tcl flow/plan.tcl
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: test top-early-synth check-floorplan-fails-gpl tile-synth tile-floorplan tile-gpl tile-place tile-views tile-early \
+        tile-cts tile-grt tile-route tile-final tile-signoff \
         top-synth top-floorplan top-gpl top-place top-early flow-check \
-        check-floorplan check-floorplan-top check-floorplan-fails pictures clean
+        check-floorplan check-floorplan-top check-floorplan-final check-floorplan-fails pictures clean
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -34,6 +35,10 @@ tile-synth:      $(TILE)/1_synth.v
 tile-floorplan:  $(TILE)/2_floorplan.odb
 tile-gpl:        $(TILE)/5_gpl.odb
 tile-place:      $(TILE)/placed.odb
+tile-cts:        $(TILE)/7_cts.odb
+tile-grt:        $(TILE)/8_grt.odb
+tile-route:      $(TILE)/9_route.odb
+tile-final:      $(TILE)/6_final.odb $(TILE)/6_final.gds
 tile-views:      $(TILE)/ddm_tile.lef $(TILE)/ddm_tile_slow.lib $(TILE)/ddm_tile_fast.lib $(TILE)/ddm_tile_typ.lib
 
 top-synth:       $(TOP)/1_synth.v
@@ -81,6 +86,37 @@ $(BUILD)/%/6_place.odb: $(BUILD)/%/5_gpl.odb flow/detail_place.tcl $(COMMON)
 $(BUILD)/%/placed.odb: $(BUILD)/%/6_place.odb flow/duplicate.tcl $(COMMON)
 	$(call stage,flow/duplicate.tcl)
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ----------------------------------------------------------------------------
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/placed.odb flow/cts.tcl $(COMMON)
+	$(call stage,flow/cts.tcl)
+
+$(BUILD)/%/8_grt.odb: $(BUILD)/%/7_cts.odb flow/global_route.tcl $(COMMON)
+	$(call stage,flow/global_route.tcl)
+
+$(BUILD)/%/9_route.odb: $(BUILD)/%/8_grt.odb flow/detail_route.tcl $(COMMON)
+	$(call stage,flow/detail_route.tcl)
+
+# The final database keeps the name that the sign-off configuration reads.
+$(BUILD)/%/6_final.odb: $(BUILD)/%/9_route.odb flow/final.tcl $(COMMON)
+	$(call stage,flow/final.tcl)
+
+# The layout view looks for its LEFs relative to the DEF, so both lie in the
+# level's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	klayout -zz -rd design_name=$* -rd in_def=$(@D)/6_final.def \
+	  -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/logs/6_final_gds.log
+
+tile-signoff: $(TILE)/6_final.odb $(TILE)/6_final.gds
+	signoff run signoff/ddm_tile.toml --out $(BUILD)/signoff-tile
+
 # The block places the tile by its abstract and its timing views.
 $(TOP)/2_floorplan.odb: $(TILE)/ddm_tile.lef $(TILE)/ddm_tile_slow.lib $(TILE)/ddm_tile_fast.lib $(TILE)/ddm_tile_typ.lib
 
@@ -105,6 +141,10 @@ check-floorplan: $(TILE)/placed.odb
 
 check-floorplan-top: $(TOP)/placed.odb
 	LEVEL=ddm_top $(OPENROAD) -log $(TOP)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan-final: $(TILE)/6_final.odb
+	LEVEL=ddm_tile CHECK_DB=$(TILE)/6_final.odb $(OPENROAD) -log $(TILE)/logs/check_floorplan_final.log \
+	  scripts/check_floorplan.tcl
 
 # A tile with one pin moved off its edge must be refused.
 check-floorplan-fails: $(TILE)/placed.odb

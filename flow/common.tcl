@@ -120,7 +120,7 @@ proc save_stage {stage} {
 # Stage report
 # ----------------------------------------------------------------------------
 # Cells are counted by kind from their master's name. Placement parasitics
-# are used once every cell is placed.
+# are used once every cell is placed, unless the stage has routed wires.
 proc cell_kind {inst} {
   set master [$inst getMaster]
   set name   [$master getName]
@@ -180,8 +180,12 @@ proc report_stage {stage} {
   }
   set utilization [expr {100.0 * $used_area / $free_area}]
 
-  if {$placed} {
+  set parasitics none
+  if {[info exists ::parasitics_source]} {
+    set parasitics $::parasitics_source
+  } elseif {$placed} {
     estimate_parasitics -placement
+    set parasitics placement
   }
   set setup_wns [sta::worst_slack -corner slow -max]
   set setup_tns [sta::total_negative_slack -corner slow -max]
@@ -199,7 +203,7 @@ proc report_stage {stage} {
   puts $report [format "%-28s %12.1f um2" cell_area $cell_area]
   puts $report [format "%-28s %12.1f um2" core_area $core_area]
   puts $report [format "%-28s %12.2f %%" utilization $utilization]
-  puts $report [format "%-28s %s" parasitics [expr {$placed ? "placement" : "none"}]]
+  puts $report [format "%-28s %s" parasitics $parasitics]
   puts $report [format "%-28s %12.3f ns" setup_wns_slow $setup_wns]
   puts $report [format "%-28s %12.3f ns" setup_tns_slow $setup_tns]
   puts $report [format "%-28s %12.3f ns" hold_wns_slow $hold_slow]

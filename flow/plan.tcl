@@ -9,12 +9,18 @@ set plan(site)              0.48
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
-# The first synthesis at 16 lags gave 4,748 flops and 434,600 um2 once the
-# flops are scan flops, 46.6% of this core. Repair and clones bring that to
-# 48.3% at placement, which leaves about four points of the 52% target for
-# the clock tree and hold repair.
+# At 12 lags the placed tile holds 363,300 um2 of cells. The clock tree takes
+# about 1,200 buffers (17,000 um2), because each of the 24 gated bin and drain
+# clocks reaches 120 flops spread over half the tile. With setup and hold
+# repair after the tree and at global route, the tile grows by about 9% from
+# placement to 396,000 um2, which needs 761,500 um2 of core at 52%.
+#   width   1,050.24   column width, kept for the I SRAM (702.83) and the
+#                      drain bus and slice beside it
+#   core    1,044.48 x 729.54 (193 rows) = 761,989 um2
+#   height    737.10   195 rows with one row of margin at each edge
+# Placement then lands at 47.7%.
 set plan(tile_width)        1050.24
-set plan(tile_height)       899.64
+set plan(tile_height)       737.10
 set plan(tile_margin_x)     2.88
 set plan(tile_margin_y)     3.78
 set plan(top_layer,ddm_tile) Metal4
@@ -35,26 +41,27 @@ set plan(north_pin_x1)      1029.60
 # ----------------------------------------------------------------------------
 # Across: two end strips, four tiles and three channels.
 #   2 x 39.84 + 4 x 1,050.24 + 3 x 20.16 = 4,341.12 um of core
-# Up, from the south edge of the core:
-#   tile row            899.64
-#   spine row            26.46
+# Up, from the south edge of the core (rows of 3.78 um):
+#   tile row            737.10   (195 rows)
+#   spine row            26.46   (7 rows, I row at 763.56)
 #   I row               136.97   (SRAM height)
-#   integrator channel   70.93
+#   integrator channel   70.93   (Q row at 971.46, 257 rows)
 #   Q row               136.97
-#   logic band          112.51   (what is left)
+#   logic band          146.53   (power row at 1,254.96, 332 rows)
 #   power row           118.78   (SRAM height)
-# Outside the tiles the core holds 2.75 mm2, of which the ten SRAMs take
-# 0.96 mm2. The first synthesis of the block's own logic (19,764 cells) took
-# it to 53.4% at placement, over the 52% target.
+#   spare                 2.18   (core 1,375.92, 364 rows)
+# The core less the four tiles is 2,876,504 um2. At 52% that holds the ten
+# SRAMs (956,498 um2) and 539,300 um2 of cells. The placed block holds
+# 513,200 um2, which leaves about 5% of growth for the tree and hold repair.
 set plan(end_strip)         39.84
 set plan(channel)           20.16
 set plan(top_margin_x)      9.60
 set plan(top_margin_y)      7.56
 set plan(top_core_width)    4341.12
-set plan(top_core_height)   1504.44
-set plan(i_row_y)           926.10
-set plan(q_row_y)           1134.00
-set plan(power_row_y)       1383.48
+set plan(top_core_height)   1375.92
+set plan(i_row_y)           763.56
+set plan(q_row_y)           971.46
+set plan(power_row_y)       1254.96
 set plan(top_layer,ddm_top) Metal5
 
 # Keep-out around the SRAMs. The pin side needs room for about 100 nets a
@@ -63,10 +70,48 @@ set plan(sram_halo_pins)    20.0
 set plan(sram_halo_other)   5.0
 set plan(power_sram_gap)    40.32
 
+# Utilization bands (percent)
+# The final layout must land within two points of the 52% target. The tile
+# grows by about 9% from detailed placement (tree 5%, repair 4%) and by 13%
+# from global placement. With 3 points of doubt either way, 52% / 1.16 and
+# 52% / 1.06 bound the placed tile. At the block the SRAMs do not grow, so
+# each 1% of cell growth moves it by only 0.18 points, and growth of 4 to 14%
+# from placement gives the block's band.
+set plan(utilization_final)          {50.0 54.0}
+set plan(utilization_placed,ddm_tile) {44.5 49.5}
+set plan(utilization_placed,ddm_top)  {49.5 51.5}
+
 # Density of the placement and the highest allowed in the logic band
 set plan(place_density,ddm_tile) 0.60
 set plan(place_density,ddm_top)  0.55
 set plan(band_density_max)  0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Leaves of eight sinks keep to the kit's fanout limit. One level of 100 um
+# clusters driven by sg13g2_buf_4, with 300 um between trunk buffers, took a
+# quarter fewer buffers than the default tree on the gated bin clocks.
+set plan(cts_cluster_size)     8
+set plan(cts_cluster_diameter) 100
+set plan(cts_cluster_levels)   1
+set plan(cts_buffer_distance)  300
+set plan(cts_buffers)          {sg13g2_buf_4 sg13g2_buf_8}
+set plan(cts_sink_buffer)      sg13g2_buf_4
+set plan(cts_root_buffer)      sg13g2_buf_8
+
+# Repair margins (ns), for the step from estimated to extracted wires
+set plan(setup_margin)         0.05
+set plan(hold_margin)          0.05
+
+# Global-route share of each layer's tracks held back. Metal2 keeps most of
+# its tracks for pin access, which the detailed router needs most.
+set plan(grt_adjustment,ddm_tile) {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set plan(grt_adjustment,ddm_top)  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set plan(droute_end_iter)      64
+
+# Fill without decap
+set plan(fill_cells)           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
 # Scan

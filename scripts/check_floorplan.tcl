@@ -47,8 +47,12 @@ proc grown {box left bottom right top} {
 # Utilization
 # ----------------------------------------------------------------------------
 # Cells without fill and decap over the core. At the block, SRAMs count as
-# used and tile outlines are taken out of the core.
-set target_utilization 52.0
+# used and tile outlines are taken out of the core. A final layout is held to
+# the target band, and a placed one to the band from which the expected
+# growth reaches it.
+set final [string match *6_final* [file tail $database]]
+set band [expr {$final ? $plan(utilization_final) : $plan(utilization_placed,$level)}]
+lassign $band band_min band_max
 set core [box_um [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
@@ -64,10 +68,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $free}]
-if {$utilization > $target_utilization} {
-  fail [format "utilization %.1f%% over %.0f%%" $utilization $target_utilization]
+set stage_name [expr {$final ? "final" : "placed"}]
+if {$utilization < $band_min || $utilization > $band_max} {
+  fail [format "utilization %.1f%% outside the %s band of %.1f%% to %.1f%%" $utilization $stage_name $band_min $band_max]
 } else {
-  pass [format "utilization %.1f%% (at most %.0f%%)" $utilization $target_utilization]
+  pass [format "utilization %.1f%% (%s band %.1f%% to %.1f%%)" $utilization $stage_name $band_min $band_max]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock tree, then setup and hold repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage placed
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en is held by case analysis in every mode, and repair skips a constant
+# net, so its thousands of pins would keep one unbuffered wire. It is freed for
+# one repair to get a buffer tree within the fanout limit.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_constraints func
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's Liberty allows a fanout of 8 on every net, clock nets included,
+# so a leaf buffer drives at most eight sinks.
+repair_clock_inverters
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size         $plan(cts_cluster_size) \
+  -sink_clustering_max_diameter $plan(cts_cluster_diameter) \
+  -sink_clustering_levels       $plan(cts_cluster_levels) \
+  -sink_clustering_buffer       $plan(cts_sink_buffer) \
+  -distance_between_buffers     $plan(cts_buffer_distance) \
+  -buf_list                     $plan(cts_buffers) \
+  -root_buf                     $plan(cts_root_buffer) \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints find only once the tree is built.
+set ::clock_tree_built 1
+read_constraints func
+
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency > [file join $build_dir reports 7_cts.latency.rpt]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold is repaired with a margin for the step from placement estimates to
+# extracted wires. Both corners are loaded, so the fast one binds.
+repair_design
+repair_timing -setup -setup_margin $plan(setup_margin)
+repair_timing -hold -hold_margin $plan(hold_margin)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_clock_latency > [file join $build_dir reports 7_cts.latency.rpt]
+report_clock_skew >> [file join $build_dir reports 7_cts.latency.rpt]
+save_stage 7_cts
