@@ -443,36 +443,58 @@ doc/interface.rst.
 6 Floorplan
 ===========
 
-The outline is about 4.36 mm by 1.52 mm. The four tiles sit in a row along the
-south edge, each about 1,050 um by 900 um, with channels of 20 um. The top
-region north of them is stacked from south to north as listed in the following
-table.
+The block's die is 4,360.32 um by 1,391.04 um (3.1:1). The four tiles sit in a
+row along the south edge of the core, each 1,050.24 um by 737.10 um, with
+channels of 20.16 um and end strips of 39.84 um that hold the top's sample
+registers and the chain's entry into tile 0 and exit from tile 3. The tile's
+width is set by the column above it (the I SRAM, 702.83 um wide, and the drain
+bus and slice beside it), and its height by its cell area. The placed tile
+holds 361,407 um2 of cells, and about 9% more after the clock tree and
+repair, so a core of 761,990 um2 gives the target of 52%.
+
+The top region north of the tiles is stacked from south to north as listed in
+the following table.
 
 ==================  ===========  ====================================================
 Row                 Height (um)  Contents
 ==================  ===========  ====================================================
-spine row           25           clock spine buffers, access to the tiles' north pins
+spine row           26.46        clock spine buffers, access to the tiles' north pins
 I row               137          each tile's I SRAM above its tile, pins north
 integrator channel  about 70     the four integrator slices
 Q row               137          each tile's Q SRAM, pins south
-logic band          about 100    detector, steering, code generator, block timer
+logic band          146.53       detector, steering, code generator, block timer
 power row           119          both power SRAMs, pins south, ring and map stream
                                  beside them
 ==================  ===========  ====================================================
 
-The sample input and the steering link sit on the west edge, the sample output
-on the east edge, and the map stream and the ring on the north edge. Tiles
-route on Metal1 to Metal4 under Metal5 straps, which are their supply pins. The
-top routes on Metal1 to Metal5, with its grid on Metal5, TopMetal1 and
-TopMetal2. The static IR-drop limit of 3% per rail is shared as 2.0% inside
-the tile and 1.0% at the top.
+The logic band is 146.53 um rather than the first estimate of 100 um, because the top's own
+logic came to 19,790 cells at synthesis (first estimated at 14,500), most of
+it the three copies of the 1,125-bit configuration that the ring crossing
+needs. The core less the four tiles is 2,876,506 um2, and the top's cells and
+SRAMs (512,733 um2 placed and 956,498 um2) fill 51.1% of it at placement.
+
+The tile's north pins (``clk``, ``rst_n`` and the drain) lie between 763.2 um
+and 1,029.6 um along its north edge, beside the I SRAM, never under it. The
+sample input and the steering link sit on the west edge, the sample output on
+the east edge, and the map stream and the ring on the north edge. SRAMs have a
+halo of 20 um on their pin side and 5 um elsewhere.
+
+Tiles route on Metal1 to Metal4. Their grid is Metal1 rails, Metal4 stripes and
+Metal5 straps, which are their supply pins. The top routes on Metal1 to Metal5
+and crosses the tiles on Metal5 only. Its grid is Metal1 rails, TopMetal1
+stripes and TopMetal2 straps, which are the block's supply pins, with Metal5
+stripes only in the macro grids over the SRAMs, where they cross the SRAMs'
+Metal4 supply pins. Metal5 straps over the top's own cells were left out,
+because with them the grid generator could not join the Metal1 rails to
+TopMetal1. The static IR-drop limit of 3% per rail is shared as 2.0% inside the
+tile and 1.0% at the top.
 
 ``clk`` enters at the north edge centre and runs to a spine in the spine row,
 which feeds each tile's clock pin, the top's logic, and the SRAMs through an
 early branch about 1 ns ahead of the logic, which gives the SRAM read path its
 margin and the SRAM inputs their hold time. The tile's own insertion delay is
-held to about 2 ns, so the balanced top stays within 5.1 ns at the sample port
-registers.
+held to about 2 ns (0.72 to 2.12 ns in the first tree), so the balanced top
+stays within 5.1 ns at the sample port registers.
 
 7 Timing
 ========

@@ -1,0 +1,99 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst : testbench, coverage and mutant runs on the RTL
+.. ----------------------------------------------------------------------------
+
+==========================================
+Testbench, coverage and mutant runs (RTL)
+==========================================
+
+The runs below are ``signoff run`` on the RTL at ``LAGS_PER_TILE`` = 12, named
+by their ``--out`` folder under build/. They were made on the RTL of commit
+af2b799, which later commits up to this record did not change, with the
+benches and cases of commit 360ee85.
+
+1 Benches
+=========
+
+The bench runs are listed in the following table.
+
+===============  =====  ====================================================  ==========
+Run              Level  Result                                                Simulation
+===============  =====  ====================================================  ==========
+v2-tile-final    tile   4 runs pass (arithmetic, chain, reset, sweep)         0.1 s
+v2-top-final     top    10 runs pass, despread_per_cycle 48, lags 48          14.5 s
+===============  =====  ====================================================  ==========
+
+The tile bench measures the first drain word 11 cycles after a dump sample at
+the west pins, which is bin 0 at the accumulator in tile cycle 6 and bin 5 in
+tile cycle 11. The top bench checks ``sample_out_*`` against ``sample_in_*``
+ten cycles earlier in every cycle of every run.
+
+2 Coverage
+==========
+
+Coverage before and after the added cases is listed in the following table.
+
+==================  =====  ===============  ===============
+Run                 Level  Lines            Branches
+==================  =====  ===============  ===============
+v2-cov-top          top    96.82% (975)     93.76% (466)
+v2-cov-top-final    top    100% (1006)      99.80% (494)
+v2-cov-tile-final   tile   100%             100%
+==================  =====  ===============  ===============
+
+One exclusion stands: the detector's own clamp of the power shift to 8, which
+never acts because the steering unit clamps the shift when it loads it. The
+``test_mode`` arm of ``ddm_reset_sync`` is reachable and stays uncovered, since
+the benches hold ``test_mode`` low.
+
+3 Mutants
+=========
+
+The mutant runs are listed in the following table.
+
+==================  =====  ==========  ============
+Run                 Level  All drawn   Control
+==================  =====  ==========  ============
+v2-mut-top          top    29 of 30    14 of 20
+v2-mut-top-after    top    29 of 30    15 of 20
+v2-mut-tile         tile   29 of 30    19 of 20
+v2-mut-tile-after   tile   30 of 30    19 of 20
+==================  =====  ==========  ============
+
+The survivors of the last runs and the reading of each are listed in the
+following table. None was removed by changing the design.
+
+================================================  ==============================================================
+Survivor                                          Reading
+================================================  ==============================================================
+tile ``drain_count[3]`` inverted                  equivalent: the counter still ends after 6L steps for every L
+                                                  from 12 to 20, and nothing else reads it
+top, detector shift clamp                         equivalent: the shift is clamped before it reaches the detector
+top, ring status snapshot enable                  lets a newer, still valid status through in a zero-delay
+                                                  simulation; only a crossing check can judge it
+top, detector ``cell_index[0] == slot`` inverted  slots still alternate, the detector starts a cycle later, and
+                                                  the specification leaves that timing free
+top, ``power_read`` stuck at 1                    equivalent: extra power SRAM reads whose data is never used
+top, ``u_tile2`` ``held_code`` enable stuck at 1  equivalent inside the block, because the tile before holds
+                                                  ``west_code`` from the strobe through tile cycle 2; the tile
+                                                  bench catches the same change at tile level
+top, steering ``load_now`` inverted               equivalent: the map settings are read only at bank opens,
+                                                  after the load, when both versions hold the same values
+================================================  ==============================================================
+
+4 Project scripts
+=================
+
+``scripts/four_state_sim.sh`` runs the block in Icarus from X, with resets at
+their minimum length and SRAMs X: 6 passed, 0 failed, and its failing case
+(the ``map_tlast`` reset removed) is refused. Icarus 13 can't elaborate the
+constant function that builds the code generator's jump matrices, so the
+script rewrites that loop in its temporary copy into an equal form.
+
+``scripts/scan_shift_sim.sh`` shifts 256 random bits through every chain of
+the placed tile and block (databases of the 02:22 placement at L = 12). Every
+chain delivers after exactly its length (tile 471 or 472 flops, block 2,328 to
+2,362), but it ends with 2 failures: 15 clones of ``drain_valid`` in the tile
+and 10 clones at the block, made by the duplication stage, take scan data but
+are on no chain, so they are not observed in scan. Its failing case (one flop
+bypassed in tile chain 3) is refused.

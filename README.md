@@ -1,0 +1,99 @@
+# Camphor-DDM
+
+Camphor-DDM is a delay-Doppler map correlator for a spaceborne GNSS
+reflectometry receiver, in IHP SG13G2 at 122.76 MHz. It despreads the
+reflected-antenna sample stream (20.46 Msps, 2-bit I and Q) against a steered
+GPS L1 C/A replica over 48 lags and 6 Doppler bins, integrates coherently in
+eight two-port SRAMs, accumulates power in two single-port SRAMs and streams
+each finished 288-cell map on a 32-bit AXI4-Stream port. Four hardened tiles
+(`ddm_tile`) sit in a row under the top (`ddm_top`) with ten kit SRAMs. The
+specification is [doc/specification.rst](doc/specification.rst), the ports
+and registers are in [doc/interface.rst](doc/interface.rst), and the review
+findings in [doc/design_review.rst](doc/design_review.rst).
+
+![Placed block](runs/ddm_top_placed.png)
+
+## Status
+
+The figures below come from the flow runs of commit 15b729e and the bench,
+coverage and mutant runs recorded in runs/verification.rst, on the same RTL.
+
+The table lists the specification's targets against measured results. Each
+figure names the run that gave it (runs/table.csv and the records in runs/).
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 17,465 cells) | tile-place-5, runs/lags-per-tile.rst |
+| Lags (bench_lags) | 48 to 80 | 48 | sign-off bench v2-top-final |
+| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | sign-off bench v2-top-final |
+| Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | sign-off bench v2-top-final |
+| Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | sign-off bench v2-tile-final |
+| Setup at 8.1459 ns, slow corner, tile | slack not negative | -0.077 ns placed, -0.012 ns at global route (rst_n recovery) | tile-place-5, tile-grt-2 |
+| Setup at 8.1459 ns, slow corner, block | slack not negative | -0.079 ns placed (estimate on placed tile views) | top-place-5 |
+| Hold, block | slack not negative | -0.643 ns placed, ideal clocks, SRAM inputs | top-place-5 |
+| Utilization, tile | 52% | 47.4% placed, 51.8% after the clock tree | tile-place-5, tile-cts-3 |
+| Utilization, block | 52% | 51.1% placed | top-place-5 |
+| Channels between tiles | 25 um or less | 20.16 um | top-place-5 |
+| Tile clock insertion | about 2 ns | 0.72 to 2.12 ns | tile-cts-2 |
+| Clock insertion at the sample ports | 5.1 ns or less | not measured yet | |
+| Static IR drop | 2.0% tile, 1.0% block | not measured yet | |
+| Coverage, lines and branches | 90% | top 100% and 99.8%, tile 100% and 100% | v2-cov-top-final, v2-cov-tile-final |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | v2-mut-top-after, v2-mut-tile-after |
+
+Closed: the specification, the bit-exact model, the RTL of both levels, both
+testbenches passing on the RTL with mutants, the constraints by mode and
+level, and the flow through placement at both levels.
+
+Open:
+
+- Clock tree, routing, GDS and a whole `signoff run` of both levels. The tile
+  has a clock tree and a global route (tile-cts-3, tile-grt-2); the block has
+  neither.
+- Tile reset recovery from `rst_n` (-0.077 ns placed, -0.012 ns at global
+  route) and block hold at the SRAM data inputs (-0.643 ns with ideal clocks).
+- Register clones from the duplication stage take scan data but sit on no
+  chain (scripts/scan_shift_sim.sh, 2 failures).
+- The project's own checks for flat timing, clock insertion at the sample
+  ports, utilization on the final layout, grid current density and clock
+  slew are not yet run on a final layout.
+- The four-state script rewrites one constant function for Icarus 13, and
+  six top control mutants survive with the readings in runs/verification.rst.
+- The block's grid has no Metal5 straps over its own cells (see the
+  specification, section 6).
+
+The design is not signed off. Only `signoff run` giving SIGNOFF PASS at both
+levels signs it off.
+
+## Use
+
+| Command | What it does |
+| --- | --- |
+| `make test` | the landing checks: model self-checks, lock, design, bench and mutants of both levels, the tile flow through global placement with the floorplan check and its failing case, early sign-off of both levels |
+| `make tile-place`, `make top-place` | synthesis, floorplan, scan, power grid, placement and register duplication of each level |
+| `make tile-views` | the tile's LEF and its slow, typical and fast Liberty from the placed tile |
+| `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan check on a placed level |
+| `python3 model/gen_tile_cases.py`, `python3 model/gen_top_cases.py` | regenerate the testbench cases in tests/cases from the model |
+
+Runs use `NUM_CORES=4` unless it is given, so that placement repeats. build/
+holds every result and is rebuilt from the committed files.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator,
+Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Layout
+
+| Folder | Contents |
+| --- | --- |
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the tile and top testbenches |
+| model/ | the bit-exact model and the case generators |
+| tests/cases/ | generated testbench cases and the floorplan check's failing case |
+| constraints/ | SDC by level and mode |
+| flow/ | ORFS synthesis settings and the Tcl flow stages |
+| signoff/ | sign-off configurations, locked limits and pending items |
+| scripts/ | the project's own checks |
+| doc/ | specification, interface and review |
+| runs/ | run table, run records and layout pictures |
