@@ -127,24 +127,24 @@ is on ``ring_so``. Each ``ring_shift`` cycle moves bit b + 1 to bit b and
 first. Every field is sent least significant bit first. The fields are listed
 in the following table.
 
-=============  ======================  =====  =============================================
-Bits           Field                   Part   Meaning
-=============  ======================  =====  =============================================
-15:0           ``missed_count``        status freezes without a pending set while tracking
-31:16          ``overflow_count``      status maps dropped because the stream was busy
-47:32          ``map_count``           status maps that started to stream, modulo 2^16
-48             ``tracking``            status a set has been loaded since the compute reset
-49 + 128r      ``rotator[r].phase``    config 32 bits, r = 0 to 7, in 2^-32 cycle
-81 + 128r      ``rotator[r].frequency``config 32 bits, phase step per sample
-113 + 128r     ``rotator[r].rate``     config 32 bits, frequency step per sample
-145 + 128r     ``rotator[r].spacing``  config 32 bits, bin offset step per sample
-1073           ``code_phase``          config 32 bits, chip number 31:22, fraction 21:0
-1105           ``code_rate``           config 32 bits, chips per sample times 2^32
-1137           ``prn_index``           config 5 bits, PRN ``prn_index`` + 1
-1142           ``length``              config 12 bits, coherent interval in blocks
-1154           ``incoherent_count``    config 16 bits, intervals per map
-1170           ``power_shift``         config 4 bits, right shift before squaring
-=============  ======================  =====  =============================================
+==============  ========================  ======  =============================================
+Bits            Field                     Part    Meaning
+==============  ========================  ======  =============================================
+15:0            ``missed_count``          status  freezes without a pending set while tracking
+31:16           ``overflow_count``        status  maps dropped because the stream was busy
+47:32           ``map_count``             status  maps that started to stream, modulo 2^16
+48              ``tracking``              status  a set has been loaded since the compute reset
+49 + 128r       ``rotator[r].phase``      config  32 bits, r = 0 to 7, in 2^-32 cycle
+81 + 128r       ``rotator[r].frequency``  config  32 bits, phase step per sample
+113 + 128r      ``rotator[r].rate``       config  32 bits, frequency step per sample
+145 + 128r      ``rotator[r].spacing``    config  32 bits, bin offset step per sample
+1073            ``code_phase``            config  32 bits, chip number 31:22, fraction 21:0
+1105            ``code_rate``             config  32 bits, chips per sample times 2^32
+1137            ``prn_index``             config  5 bits, PRN ``prn_index`` + 1
+1142            ``length``                config  12 bits, coherent interval in blocks
+1154            ``incoherent_count``      config  16 bits, intervals per map
+1170            ``power_shift``           config  4 bits, right shift before squaring
+==============  ========================  ======  =============================================
 
 Rotator r is rotator A of tile r / 2 for even r and rotator B of tile
 (r - 1) / 2 for odd r.

@@ -322,14 +322,14 @@ inactive and the bit masks to ones. Every SRAM output is registered at the
 macro with no logic in front, so read data is available two cycles after the
 address.
 
-==============  ===================================  =====  ========================================  ==========
-Wrapper         Macro                                Count  Use                                       Words used
-==============  ===================================  =====  ========================================  ==========
-``ddm_sram_2p`` RM_IHPSG13_2P_256x32_c2_bm_bist      8      I and Q coherent sums of a tile, 2 banks  2 x 6L
-``ddm_sram_1p`` RM_IHPSG13_1P_256x64_c2_bm_bist      2      power map, ping-pong                      12L
-==============  ===================================  =====  ========================================  ==========
+===============  ===================================  =====  ========================================  ==========
+Wrapper          Macro                                Count  Use                                       Words used
+===============  ===================================  =====  ========================================  ==========
+``ddm_sram_2p``  RM_IHPSG13_2P_256x32_c2_bm_bist      8      I and Q coherent sums of a tile, 2 banks  2 x 6L
+``ddm_sram_1p``  RM_IHPSG13_1P_256x64_c2_bm_bist      2      power map, ping-pong                      12L
+===============  ===================================  =====  ========================================  ==========
 
-The access rules are part of the interface (doc/interface.rst, section 5) and
+The access rules are part of the interface (Camphor-DDM interface, section 5) and
 are checked by assertions in the wrappers and the top.
 
 4 Clocks, resets and modes
@@ -363,14 +363,14 @@ asserts asynchronously and is released through ``ddm_reset_sync`` two cycles
 of its own clock after the pin rises. The minimum lengths are listed in the
 following table.
 
-=============  ==================  ==========================================================
-Reset          Minimum length      Reason
-=============  ==================  ==========================================================
-``rst_n``      16 ``clk`` cycles   the ring side must see compute-ready low (three
-                                   ``ring_clk`` edges), and the inputs must be driven so
-                                   that ``sample_out_*`` holds known values afterwards
-``ring_rst_n`` 4 ``ring_clk``      the synchronizer and the handshake return to idle
-=============  ==================  ==========================================================
+==============  ==================  ==========================================================
+Reset           Minimum length      Reason
+==============  ==================  ==========================================================
+``rst_n``       16 ``clk`` cycles   the ring side must see compute-ready low (three
+                                    ``ring_clk`` edges), and the inputs must be driven so
+                                    that ``sample_out_*`` holds known values afterwards
+``ring_rst_n``  4 ``ring_clk``      the synchronizer and the handshake return to idle
+==============  ==================  ==========================================================
 
 A compute reset alone does the following.
 
@@ -406,7 +406,7 @@ The ring is a shift chain of ``RING_BITS`` = 1174 bits through the block,
 status part first. ``ring_shift`` moves it one bit toward ``ring_so``,
 ``ring_capture`` loads the status part, and ``ring_update`` commits the
 configuration part. The layout, the bit order and the rules for the ring
-controller are in doc/interface.rst, section 3.
+controller are in the Camphor-DDM interface, section 3.
 
 4.4 Ring crossing
 -----------------
@@ -438,7 +438,7 @@ that interval ends.
 =======
 
 The ports of both levels, their edges and their timing are listed in
-doc/interface.rst.
+the Camphor-DDM interface.
 
 6 Floorplan
 ===========
@@ -504,16 +504,16 @@ setup uncertainty and 50 ps of hold uncertainty, at 8.1459 ns. The port budgets
 are listed in the following table, counted from the mean clock arrival at the
 port registers.
 
-=====================  =========  =============================
-Ports                  Budget     Other side
-=====================  =========  =============================
-``sample_in_*``        2.9 ns in  front-end interface
-``sample_out_*``       3.3 ns out next correlator
-``steer_*``            4.1 ns     residual link
-``map_*``              4.4 ns     map stream sink
-``ring_*``             18 ns      ring controller, of 40 ns
-scan ports (shift)     20 ns      tester
-=====================  =========  =============================
+=====================  ==========  =============================
+Ports                  Budget      Other side
+=====================  ==========  =============================
+``sample_in_*``        2.9 ns in   front-end interface
+``sample_out_*``       3.3 ns out  next correlator
+``steer_*``            4.1 ns      residual link
+``map_*``              4.4 ns      map stream sink
+``ring_*``             18 ns       ring controller, of 40 ns
+scan ports (shift)     20 ns       tester
+=====================  ==========  =============================
 
 The only clock crossing is the ring crossing (section 4.4). Its paths are
 bounded by a maximum delay of one compute period and carry no hold check.

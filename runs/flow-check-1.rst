@@ -15,15 +15,15 @@ floorplan check was run on a placed tile with one pin moved
 
 Each fault stopped the flow as the following table shows.
 
-===============================  ===========  ==========================================================
-Fault                            Stage        Message
-===============================  ===========  ==========================================================
-``get_ports drain_ready``        floorplan    ``constraints: [WARNING STA-0366] port 'drain_ready' not found.``
-no output delay on drain_q       global place ``check_setup: Warning: There are 10 unconstrained endpoints.``
-VSS rule on a wrong pin name     power grid   ``19293 supply pins are unconnected, first _056_/VSS``
-u_tile0 moved 45 um west         global place ``macro u_tile0 lies outside the core``
-west_strobe moved to north edge  check        ``FAIL west_* must be on the west edge: west_strobe on north``
-===============================  ===========  ==========================================================
+===============================  ============  ==========================================================
+Fault                            Stage         Message
+===============================  ============  ==========================================================
+``get_ports drain_ready``        floorplan     ``constraints: [WARNING STA-0366] port 'drain_ready' not found.``
+no output delay on drain_q       global place  ``check_setup: Warning: There are 10 unconstrained endpoints.``
+VSS rule on a wrong pin name     power grid    ``19293 supply pins are unconnected, first _056_/VSS``
+u_tile0 moved 45 um west         global place  ``macro u_tile0 lies outside the core``
+west_strobe moved to north edge  check         ``FAIL west_* must be on the west edge: west_strobe on north``
+===============================  ============  ==========================================================
 
 With no fault, ``make flow-check`` passed the floorplan check on the tile's
 global placement (23 checks) and ``signoff --early`` gave SIGNOFF PARTIAL with

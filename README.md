@@ -7,23 +7,22 @@ GPS L1 C/A replica over 48 lags and 6 Doppler bins, integrates coherently in
 eight two-port SRAMs, accumulates power in two single-port SRAMs and streams
 each finished 288-cell map on a 32-bit AXI4-Stream port. Four hardened tiles
 (`ddm_tile`) sit in a row under the top (`ddm_top`) with ten kit SRAMs. The
-specification is [doc/specification.rst](doc/specification.rst), the ports
-and registers are in [doc/interface.rst](doc/interface.rst), and the review
-findings in [doc/design_review.rst](doc/design_review.rst).
+specification, the interface (ports, ring registers and access rules) and the
+design review are in doc/.
 
 ![Placed block](runs/ddm_top_placed.png)
 
 ## Status
 
 The figures below come from the flow runs of commit 15b729e and the bench,
-coverage and mutant runs recorded in runs/verification.rst, on the same RTL.
+coverage and mutant runs recorded in the run record on testbench, coverage and mutant runs, on the same RTL.
 
 The table lists the specification's targets against measured results. Each
 figure names the run that gave it (runs/table.csv and the records in runs/).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 17,465 cells) | tile-place-5, runs/lags-per-tile.rst |
+| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 17,465 cells) | tile-place-3, tile-place-5 |
 | Lags (bench_lags) | 48 to 80 | 48 | sign-off bench v2-top-final |
 | Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | sign-off bench v2-top-final |
 | Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | sign-off bench v2-top-final |
@@ -57,7 +56,7 @@ Open:
   ports, utilization on the final layout, grid current density and clock
   slew are not yet run on a final layout.
 - The four-state script rewrites one constant function for Icarus 13, and
-  six top control mutants survive with the readings in runs/verification.rst.
+  six top control mutants survive with the readings in that record.
 - The block's grid has no Metal5 straps over its own cells (see the
   specification, section 6).
 
