@@ -53,13 +53,17 @@ module ddm_code_gen
   // Column j of matrix k is the state reached from stage j alone after 2^k steps
   function automatic matrix_set_t jump_matrices(input state_t feedback);
     matrix_set_t set;
+    matrix_t     previous;
+    matrix_t     next;
     for (int j = 0; j < G_W; j++) begin
       set[0][j] = lfsr_step(state_t'(1) << j, feedback);
     end
     for (int k = 1; k < JUMP_SLOTS; k++) begin
+      previous = set[k-1];
       for (int j = 0; j < G_W; j++) begin
-        set[k][j] = apply_matrix(set[k-1], set[k-1][j]);
+        next[j] = apply_matrix(previous, previous[j]);
       end
+      set[k] = next;
     end
     return set;
   endfunction

@@ -86,9 +86,10 @@ top, steering ``load_now`` inverted               equivalent: the map settings a
 
 ``scripts/four_state_sim.sh`` runs the block in Icarus from X, with resets at
 their minimum length and SRAMs X: 6 passed, 0 failed, and its failing case
-(the ``map_tlast`` reset removed) is refused. Icarus 13 can't elaborate the
-constant function that builds the code generator's jump matrices, so the
-script rewrites that loop in its temporary copy into an equal form.
+(the ``map_tlast`` reset removed) is refused. The code generator's jump
+matrices are built by a constant function in a form that Icarus 13 can
+elaborate (run cg-top-bench: the top bench still passes; cg-top-mut: coverage
+and mutants pass, with the same survivors as below).
 
 ``scripts/scan_shift_sim.sh`` shifts 256 random bits through every chain of
 the placed tile and block (databases of the 02:22 placement at L = 12). Every

@@ -30,31 +30,6 @@ for file in $files; do
   cp "$root/$file" "$work/rtl/" || fail "$file missing"
 done
 
-# Icarus cannot index a packed array with a loop variable inside a constant
-# function. The jump table loop of the code generator is rewritten through
-# whole-matrix temporaries, which computes the same constants.
-python3 - "$work/rtl/ddm_code_gen.sv" <<'PYTHON' || fail "code generator workaround not applied"
-import sys
-path = sys.argv[1]
-text = open(path).read()
-old = """    for (int k = 1; k < JUMP_SLOTS; k++) begin
-      for (int j = 0; j < G_W; j++) begin
-        set[k][j] = apply_matrix(set[k-1], set[k-1][j]);
-      end
-    end"""
-new = """    for (int k = 1; k < JUMP_SLOTS; k++) begin
-      previous = set[k-1];
-      for (int j = 0; j < G_W; j++) begin
-        next[j] = apply_matrix(previous, previous[j]);
-      end
-      set[k] = next;
-    end"""
-if old in text:
-    text = text.replace(old, new).replace("    matrix_set_t set;\n",
-                                          "    matrix_set_t set;\n    matrix_t previous;\n    matrix_t next;\n", 1)
-    open(path, "w").write(text)
-PYTHON
-
 # Failure demonstration: map_tlast loses its reset
 if [ $demo -eq 1 ]; then
   python3 - "$work/rtl/ddm_map_stream.sv" <<'PYTHON' || fail "demonstration patch not applied"

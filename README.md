@@ -55,8 +55,7 @@ Open:
 - The project's own checks for flat timing, clock insertion at the sample
   ports, utilization on the final layout, grid current density and clock
   slew are not yet run on a final layout.
-- The four-state script rewrites one constant function for Icarus 13, and
-  six top control mutants survive with the readings in that record.
+- Six top control mutants survive, with the readings in that record.
 - The block's grid has no Metal5 straps over its own cells (see the
   specification, section 6).
 
