@@ -195,3 +195,6 @@ pictures: runs/ddm_tile_placed.png runs/ddm_top_placed.png
 
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/signoff-early-tile $(BUILD)/signoff-early-tile-gpl $(BUILD)/signoff-early-top
+
+# The project's own sign-off scripts
+include signoff.mk

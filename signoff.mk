@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# signoff.mk : the project's own checks on the final files
+# ----------------------------------------------------------------------------
+
+OWN_MAKEFILE  := $(lastword $(MAKEFILE_LIST))
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Sign-off runs of each level, and the files that they write
+BUILD         ?= build
+TILE_SIGNOFF  ?= $(BUILD)/signoff-tile
+TOP_SIGNOFF   ?= $(BUILD)/signoff-top
+TILE_NETLIST  ?= $(TILE_SIGNOFF)/layout/final.v
+TOP_NETLIST   ?= $(TOP_SIGNOFF)/layout/final.v
+TILE_SPEF_DIR ?= $(TILE_SIGNOFF)/parasitics
+TOP_SPEF_DIR  ?= $(TOP_SIGNOFF)/parasitics
+TILE_IR       ?= $(TILE_SIGNOFF)/ir
+TOP_IR        ?= $(TOP_SIGNOFF)/ir
+TILE_DEF      ?= $(TILE_SIGNOFF)/layout/final.def
+TOP_DEF       ?= $(TOP_SIGNOFF)/layout/final.def
+
+# Final databases
+TILE_DB       ?= $(BUILD)/ddm_tile/6_final.odb
+TOP_DB        ?= $(BUILD)/ddm_top/6_final.odb
+
+OWN_CHECKS    ?= $(BUILD)/own-checks
+OWN_STA       := sta -no_init -no_splash -exit
+OWN_OPENROAD  := openroad -no_init -no_splash -exit -threads 4
+
+export TILE_NETLIST TOP_NETLIST TILE_SPEF_DIR TOP_SPEF_DIR TILE_DB TOP_DB
+
+.PHONY: own-checks own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew \
+        own-checks-fail
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Every check runs, and the target fails at the end if any of them failed.
+# The checks run from this file alone, so each pipe sets its own pipefail.
+own-checks:
+	failed=0; \
+	for check in own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew; do \
+	  $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of 5 failed"; \
+	[ $$failed -eq 0 ]
+
+own-flat-timing:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; FLAT_OUT=$(OWN_CHECKS)/flat_timing $(OWN_STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN_CHECKS)/flat_timing.log
+
+own-clock-insertion:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; FLAT_OUT=$(OWN_CHECKS)/clock_insertion $(OWN_STA) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_CHECKS)/clock_insertion.log
+
+own-utilization:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; $(OWN_OPENROAD) scripts/utilization.tcl 2>&1 | tee $(OWN_CHECKS)/utilization.log
+
+own-current-density:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; failed=0; \
+	python3 scripts/current_density.py --ir $(TILE_IR) --def $(TILE_DEF) 2>&1 | tee $(OWN_CHECKS)/current_density_tile.log || failed=1; \
+	python3 scripts/current_density.py --ir $(TOP_IR) --def $(TOP_DEF) 2>&1 | tee $(OWN_CHECKS)/current_density_top.log || failed=1; \
+	[ $$failed -eq 0 ]
+
+own-clock-slew:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; FLAT_OUT=$(OWN_CHECKS)/clock_slew $(OWN_STA) scripts/clock_slew.tcl 2>&1 | tee $(OWN_CHECKS)/clock_slew.log
+
+# ----------------------------------------------------------------------------
+# Failure cases
+# ----------------------------------------------------------------------------
+# Each check must refuse a bad input. A run that passes one stops the target.
+OWN_FAIL := $(OWN_CHECKS)/fail
+CASES    := tests/cases
+
+define expect_failure
+	if $(2) > $(OWN_FAIL)/$(1).log 2>&1; then echo "$(1): a bad input passed"; exit 1; fi
+	grep -q "$(3)" $(OWN_FAIL)/$(1).log
+	tail -n 1 $(OWN_FAIL)/$(1).log
+endef
+
+own-checks-fail:
+	mkdir -p $(OWN_FAIL)
+	$(call expect_failure,flat_setup_miss,FLAT_OUT=$(OWN_FAIL)/flat_setup_miss \
+	  FLAT_EXTRA_SDC=$(CASES)/own_checks_flat_timing/setup_miss.sdc $(OWN_STA) scripts/flat_timing.tcl,^FAIL setup/shift/slow)
+	$(call expect_failure,flat_no_netlist,FLAT_OUT=$(OWN_FAIL)/flat_no_netlist TOP_NETLIST=$(OWN_FAIL)/missing.v \
+	  $(OWN_STA) scripts/flat_timing.tcl,no top netlist)
+	$(call expect_failure,insertion_source_latency,FLAT_OUT=$(OWN_FAIL)/insertion_source_latency \
+	  FLAT_EXTRA_SDC=$(CASES)/own_checks_clock_insertion/source_latency.sdc $(OWN_STA) scripts/clock_insertion.tcl,^FAIL insertion/func/slow)
+	$(call expect_failure,utilization_swapped,TILE_DB=$(TOP_DB) $(OWN_OPENROAD) scripts/utilization.tcl,TILE_DB holds ddm_top)
+	$(call expect_failure,current_density,python3 scripts/current_density.py --ir $(CASES)/current_density/over_limit \
+	  --def $(CASES)/current_density/grid.def,^FAIL VDD/Via4)
+	python3 scripts/current_density.py --demo-fail > $(OWN_FAIL)/current_density_cases.log
+	$(call expect_failure,clock_slew_limit,CLOCK_SLEW_SDC_DIR=$(CASES)/own_checks_clock_slew FLAT_OUT=$(OWN_FAIL)/clock_slew_limit \
+	  FLAT_EXTRA_SDC=$(CASES)/own_checks_clock_slew/clock_path_limit.sdc $(OWN_STA) scripts/clock_slew.tcl,^FAIL slew/func/slow)
