@@ -28,7 +28,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         $plan(cts_cluster_size) \
   -sink_clustering_max_diameter $plan(cts_cluster_diameter) \
-  -sink_clustering_levels       $plan(cts_cluster_levels) \
   -sink_clustering_buffer       $plan(cts_sink_buffer) \
   -distance_between_buffers     $plan(cts_buffer_distance) \
   -buf_list                     $plan(cts_buffers) \
@@ -36,6 +35,20 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The tree builder can leave a trunk buffer over the fanout limit, which
+# repair never touches on a clock net, so the stage stops on it.
+set crowded {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$loads > $plan(cts_cluster_size)} {
+    lappend crowded "[$net getName] ($loads)"
+  }
+}
+if {[llength $crowded]} {
+  error "[llength $crowded] clock nets over the fanout limit, first [lindex $crowded 0]"
+}
 
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints find only once the tree is built.

@@ -30,6 +30,8 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $antenna_report]} 
 check_antennas -report_file $antenna_report
 check_supplies
 
+# Extraction drops the router's patches, so the database is written first.
+write_db [stage_file 9_route]
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set ::parasitics_source extracted
-save_stage 9_route
+report_stage 9_route

@@ -13,8 +13,10 @@ filler_placement $plan(fill_cells)
 check_placement
 check_supplies
 
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set ::parasitics_source extracted
-save_stage 6_final
+# Extraction drops the router's patches, so every view is written first.
 write_def [file join $build_dir 6_final.def]
 write_verilog [file join $build_dir 6_final.v]
+write_db [stage_file 6_final]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set ::parasitics_source extracted
+report_stage 6_final

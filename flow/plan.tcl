@@ -9,16 +9,17 @@ set plan(site)              0.48
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
-# At 12 lags the placed tile holds 363,300 um2 of cells. The clock tree takes
-# about 1,200 buffers (17,000 um2), because each of the 24 gated bin and drain
-# clocks reaches 120 flops spread over half the tile. With setup and hold
-# repair after the tree and at global route, the tile grows by about 9% from
-# placement to 396,000 um2, which needs 761,500 um2 of core at 52%.
+# At 12 lags the placed tile holds 362,300 um2 of cells. The clock tree takes
+# about 1,340 buffers, because each of the 24 gated bin and drain clocks
+# reaches 120 flops spread over half the tile, and the scan enable gets a tree
+# of its own. The tile was sized for 9% of growth from placement (396,000 um2
+# at 52%). With hold and setup repair it grew by 11% to 403,400 um2, which is
+# 52.9% of the core.
 #   width   1,050.24   column width, kept for the I SRAM (702.83) and the
 #                      drain bus and slice beside it
 #   core    1,044.48 x 729.54 (193 rows) = 761,989 um2
 #   height    737.10   195 rows with one row of margin at each edge
-# Placement then lands at 47.7%.
+# Placement then lands at 47.5%.
 set plan(tile_width)        1050.24
 set plan(tile_height)       737.10
 set plan(tile_margin_x)     2.88
@@ -71,14 +72,14 @@ set plan(sram_halo_other)   5.0
 set plan(power_sram_gap)    40.32
 
 # Utilization bands (percent)
-# The final layout must land within two points of the 52% target. The tile
-# grows by about 9% from detailed placement (tree 5%, repair 4%) and by 13%
-# from global placement. With 3 points of doubt either way, 52% / 1.16 and
-# 52% / 1.06 bound the placed tile. At the block the SRAMs do not grow, so
-# each 1% of cell growth moves it by only 0.18 points, and growth of 4 to 14%
-# from placement gives the block's band.
+# The final layout must land within two points of the 52% target. The routed
+# tile grew by 11% from detailed placement (tree and scan enable 8%, repair
+# 3%) and by 15% from global placement. With 3 points of doubt either way,
+# 52% / 1.18 and 52% / 1.08 bound the placed tile. At the block the SRAMs do
+# not grow, so each 1% of cell growth moves it by only 0.18 points, and growth
+# of 4 to 14% from placement gives the block's band.
 set plan(utilization_final)          {50.0 54.0}
-set plan(utilization_placed,ddm_tile) {44.5 49.5}
+set plan(utilization_placed,ddm_tile) {44.1 48.1}
 set plan(utilization_placed,ddm_top)  {49.5 51.5}
 
 # Density of the placement and the highest allowed in the logic band
@@ -89,20 +90,23 @@ set plan(band_density_max)  0.60
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# Leaves of eight sinks keep to the kit's fanout limit. One level of 100 um
-# clusters driven by sg13g2_buf_4, with 300 um between trunk buffers, took a
-# quarter fewer buffers than the default tree on the gated bin clocks.
+# Leaves of eight sinks keep to the kit's fanout limit. Clusters of 100 um
+# driven by sg13g2_buf_4, with 150 um between trunk buffers, took a fifth
+# fewer buffers than the default tree on the gated bin clocks. Leaves of
+# sg13g2_buf_2 gave 160 ps of clock slew at the typical corner, and wider trunk
+# spacing left the roots of the rotators' 64-flop clocks driving 16 leaves.
 set plan(cts_cluster_size)     8
 set plan(cts_cluster_diameter) 100
-set plan(cts_cluster_levels)   1
-set plan(cts_buffer_distance)  300
-set plan(cts_buffers)          {sg13g2_buf_4 sg13g2_buf_8}
+set plan(cts_buffer_distance)  150
+set plan(cts_buffers)          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set plan(cts_sink_buffer)      sg13g2_buf_4
 set plan(cts_root_buffer)      sg13g2_buf_8
 
-# Repair margins (ns), for the step from estimated to extracted wires
-set plan(setup_margin)         0.05
-set plan(hold_margin)          0.05
+# Repair margins (ns), for the step from estimated to extracted wires. On the
+# first routed tile, sign-off read setup 0.23 ns worse than global route, and
+# a hold margin of 0.05 ns left 2 ps.
+set plan(setup_margin)         0.25
+set plan(hold_margin)          0.08
 
 # Global-route share of each layer's tracks held back. Metal2 keeps most of
 # its tracks for pin access, which the detailed router needs most.

@@ -131,6 +131,9 @@ proc port_net {name} {
 }
 
 # Drives an output port from a chain's end, dropping a tie cell that served it.
+# Synthesis can share the port's tie with other constant inputs. That net then
+# stays, and it is renamed, because a netlist would join it to the port by its
+# name and short the tie to the chain.
 proc drive_port {name net} {
   global block
   set bterm [$block findBTerm $name]
@@ -138,7 +141,9 @@ proc drive_port {name net} {
   if {$old eq $net} return
   if {$old ne "NULL"} {
     $bterm disconnect
-    drop_if_idle $old
+    if {![drop_if_idle $old] && [$old getName] eq $name} {
+      $old rename "[regsub -all {[][]} $name _]tie"
+    }
   }
   $bterm connect $net
 }
@@ -153,13 +158,16 @@ proc drop_if_idle {net} {
       incr loads
     }
   }
-  if {$loads || [llength [$net getBTerms]]} return
+  if {$loads || [llength [$net getBTerms]]} {
+    return 0
+  }
   foreach driver $drivers {
     if {[cell_kind [$driver getInst]] eq "tie"} {
       odb::dbInst_destroy [$driver getInst]
     }
   }
   odb::dbNet_destroy $net
+  return 1
 }
 
 proc scan_flops {} {

@@ -19,3 +19,15 @@ tile-cts-2,2026-12-24,ddm_tile,cts,0.066,0.000,0.050,,,389956,"18712 cells, 1183
 tile-grt-1,2026-12-24,ddm_tile,grt,-0.10,-3.51,0.04,0,,,"stopped: repair_timing at global route gave no iteration in 6 minutes; scan_en one net of 3814 pins with 93 ns slew"
 tile-cts-3,2026-12-24,ddm_tile,cts,0.064,0.000,0.047,,,394619,"scan_en freed from case analysis for one repair_design (666 buffers); 19368 cells, utilization 51.8%"
 tile-grt-2,2026-12-24,ddm_tile,grt,-0.012,-0.012,0.050,0,,395048,"no overflow, 32.6% of resources; 24 antenna diodes, none left; rst_n recovery"
+tile-route-1,2026-12-24,ddm_tile,final,1.869,0.000,-0.053,0,0,395102,"routed on Metal2 to Metal4 in about 10 minutes, router 0 markers, 0 antennas; figures from the flow's own extraction; fill and GDS written"
+signoff-tile-1,2026-12-24,ddm_tile,signoff,-0.048,-0.125,0.012,,14831,395100,"SIGNOFF FAIL: scan_out[0] tie net named as the port shorted east_steer_data[12]; clock trunk fanout 16; 74 ports unbuffered; Metal2 and Metal3 min area (patches dropped by extraction)"
+tile-cts-5,2026-12-24,ddm_tile,cts,0.134,0.000,0.043,,,400948,"port buffers, renamed tie net, tree with sg13g2_buf_2 leaves and 150 um trunk spacing (no clock net over 8), setup margin 0.25; utilization 52.6%"
+tile-grt-3,2026-12-24,ddm_tile,grt,0.200,0.000,0.050,0,,401612,"no overflow, 32.5% of resources; 26 antenna diodes, none left; utilization 52.7%"
+tile-place-6,2026-12-24,ddm_tile,placed,-0.065,-1.133,0.033,,,362285,"17586 cells with a buffer at every port and the renamed scan_out[0] tie; utilization 47.5%"
+top-place-6,2026-12-24,ddm_top,placed,-0.071,-0.071,-0.643,,,513450,"21716 cells with port buffers, tile views from tile-place-6; utilization 51.1%; logic band 0.38"
+tile-route-2,2026-12-24,ddm_tile,final,0.235,0.000,0.002,0,0,401661,"figures from signoff-tile-2; router 0 markers, 0 antennas, utilization 52.7%; patches kept by writing the database before extraction"
+signoff-tile-2,2026-12-24,ddm_tile,signoff,0.235,0.000,0.002,,0,401660,"SIGNOFF FAIL on clocks (clock pin slew 159.7 ps at typical, 16 pins over 150) and record only; DRC, LVS, IR, equivalence and gate simulation pass; 20.8 mW"
+tile-cts-4,2026-12-24,ddm_tile,cts,,,,,,,"stopped by the stage's own check: 2 clock nets over the fanout limit (clknet_0_u_rotator_b/step_clk[0], 16) with sg13g2_buf_4 leaves and 300 um trunk spacing"
+tile-route-3,2026-12-24,ddm_tile,final,0.176,0.000,0.041,0,0,403414,"sg13g2_buf_4 leaves, hold margin 0.08 ns; 19929 cells, utilization 52.9%; clock latency 1.93 ns, slew 125 ps at typical"
+signoff-tile-3,2026-12-24,ddm_tile,signoff,0.176,0.000,0.041,,0,403414,"SIGNOFF PASS (27 passed), run with --record; 20.9 mW, IR drop 0.05%, wire 1.045 m"
+signoff-tile-4,2026-12-24,ddm_tile,signoff,0.176,0.000,0.041,,0,403414,"SIGNOFF PASS (28 passed), record compared against runs/signoff.csv"

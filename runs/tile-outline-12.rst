@@ -54,10 +54,13 @@ Setting                                                    Buffers   Area (um2) 
 100 um clusters, one level, 300 um spacing, buf_4 leaves   1,183     41,539      0.67 to 2.07
 =========================================================  ========  ==========  ============
 
-The last setting was kept (flow/plan.tcl). With it the tile grows by about 8%
+The last setting gave the fewest buffers. With it the tile grows by about 8%
 through the tree and its repair, and by about 1% more at global route, so the
 outline was derived again for 396,000 um2 at 52%. The block's tile row grew
-by the same 37.80 um.
+by the same 37.80 um. On the routed tile that setting later left two clock
+nets over the fanout limit, and ``sg13g2_buf_2`` leaves broke the clock slew
+limit, so the tree now has ``sg13g2_buf_4`` leaves with 150 um trunk spacing
+(record "Runs tile-route-1 to 3: tile to GDS"). The routed tile holds 403,400 um2, 52.9% of the core.
 
 4. Open
 -------
