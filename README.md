@@ -14,8 +14,11 @@ design review are in doc/.
 
 ## Status
 
-The figures below come from the flow runs of commit 15b729e and the bench,
-coverage and mutant runs recorded in the run record on testbench, coverage and mutant runs, on the same RTL.
+The figures below come from the flow runs of commit afbb256 (the tile's
+sign-off runs signoff-tile-3 and signoff-tile-4, placement runs tile-place-6
+and top-place-6) and the bench, coverage and mutant runs recorded in the run
+record on testbench, coverage and mutant runs, on the same RTL apart from the
+code generator's constant function (runs cg-top-bench and cg-top-mut).
 
 The table lists the specification's targets against measured results. Each
 figure names the run that gave it (runs/table.csv and the records in runs/).
@@ -27,29 +30,31 @@ figure names the run that gave it (runs/table.csv and the records in runs/).
 | Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | sign-off bench v2-top-final |
 | Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | sign-off bench v2-top-final |
 | Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | sign-off bench v2-tile-final |
-| Setup at 8.1459 ns, slow corner, tile | slack not negative | -0.077 ns placed, -0.012 ns at global route (rst_n recovery) | tile-place-5, tile-grt-2 |
-| Setup at 8.1459 ns, slow corner, block | slack not negative | -0.079 ns placed (estimate on placed tile views) | top-place-5 |
-| Hold, block | slack not negative | -0.643 ns placed, ideal clocks, SRAM inputs | top-place-5 |
-| Utilization, tile | 52% | 47.4% placed, 51.8% after the clock tree | tile-place-5, tile-cts-3 |
+| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS | signoff-tile-4 |
+| Setup and hold at 8.1459 ns, tile, every mode and corner | slack not negative | setup +0.176 ns, hold +0.041 ns | signoff-tile-4 |
+| Setup at 8.1459 ns, slow corner, block | slack not negative | -0.071 ns placed (estimate on placed tile views) | top-place-6 |
+| Hold, block | slack not negative | -0.643 ns placed, ideal clocks, SRAM inputs | top-place-6 |
+| Utilization, tile | 52% | 52.9% | signoff-tile-4 |
 | Utilization, block | 52% | 51.1% placed | top-place-5 |
 | Channels between tiles | 25 um or less | 20.16 um | top-place-5 |
-| Tile clock insertion | about 2 ns | 0.72 to 2.12 ns | tile-cts-2 |
+| Tile clock insertion | about 2 ns | 1.93 ns mean at the slow corner | signoff-tile-4 |
 | Clock insertion at the sample ports | 5.1 ns or less | not measured yet | |
-| Static IR drop | 2.0% tile, 1.0% block | not measured yet | |
+| Static IR drop, tile | 2.0% | 0.05% at 20.9 mW | signoff-tile-4 |
+| Static IR drop, block | 1.0% | not measured yet | |
 | Coverage, lines and branches | 90% | top 100% and 99.8%, tile 100% and 100% | v2-cov-top-final, v2-cov-tile-final |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | v2-mut-top-after, v2-mut-tile-after |
 
 Closed: the specification, the bit-exact model, the RTL of both levels, both
-testbenches passing on the RTL with mutants, the constraints by mode and
-level, and the flow through placement at both levels.
+testbenches passing on the RTL with mutants and coverage, the constraints by
+mode and level, the flow through placement at both levels, and the tile from
+placement to GDS, which passes `signoff run` whole (SIGNOFF PASS,
+signoff-tile-4).
 
 Open:
 
-- Clock tree, routing, GDS and a whole `signoff run` of both levels. The tile
-  has a clock tree and a global route (tile-cts-3, tile-grt-2); the block has
-  neither.
-- Tile reset recovery from `rst_n` (-0.077 ns placed, -0.012 ns at global
-  route) and block hold at the SRAM data inputs (-0.643 ns with ideal clocks).
+- Clock tree, routing, GDS and a whole `signoff run` of the block.
+- Block hold at the SRAM data inputs (-0.643 ns with ideal clocks at
+  placement), left to the early SRAM clock branch.
 - Register clones from the duplication stage take scan data but sit on no
   chain (scripts/scan_shift_sim.sh, 2 failures).
 - The project's own checks for flat timing, clock insertion at the sample
@@ -59,8 +64,8 @@ Open:
 - The block's grid has no Metal5 straps over its own cells (see the
   specification, section 6).
 
-The design is not signed off. Only `signoff run` giving SIGNOFF PASS at both
-levels signs it off.
+The design is not signed off: the tile is, the block is not. Only `signoff
+run` giving SIGNOFF PASS at both levels signs it off.
 
 ## Use
 
