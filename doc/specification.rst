@@ -449,8 +449,8 @@ channels of 20.16 um and end strips of 39.84 um that hold the top's sample
 registers and the chain's entry into tile 0 and exit from tile 3. The tile's
 width is set by the column above it (the I SRAM, 702.83 um wide, and the drain
 bus and slice beside it), and its height by its cell area. The placed tile
-holds 361,407 um2 of cells, and about 9% more after the clock tree and
-repair, so a core of 761,990 um2 gives the target of 52%.
+holds about 362,000 um2 of cells, and about 9% more was allowed for the clock
+tree and repair, so the core is 761,990 um2. The routed tile came to 52.9%.
 
 The top region north of the tiles is stacked from south to north as listed in
 the following table.
@@ -493,7 +493,7 @@ tile and 1.0% at the top.
 which feeds each tile's clock pin, the top's logic, and the SRAMs through an
 early branch about 1 ns ahead of the logic, which gives the SRAM read path its
 margin and the SRAM inputs their hold time. The tile's own insertion delay is
-held to about 2 ns (0.72 to 2.12 ns in the first tree), so the balanced top
+held to about 2 ns (1.93 ns mean at the slow corner), so the balanced top
 stays within 5.1 ns at the sample port registers.
 
 7 Timing
