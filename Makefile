@@ -105,12 +105,22 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/9_route.odb flow/final.tcl $(COMMON)
 # The layout view looks for its LEFs relative to the DEF, so both lie in the
 # level's folder.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+GDS_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+GDS_FILES    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+# The block merges the SRAMs' and the tile's own GDS in place of their abstracts.
+$(TOP)/6_final.gds: GDS_LEFS += $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(TILE))/ddm_tile.lef
+$(TOP)/6_final.gds: GDS_FILES += $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(abspath $(TILE))/6_final.gds
+$(TOP)/6_final.gds: $(TILE)/6_final.gds
+
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(@D)/klayout.lyt --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	  --lef-files $(GDS_LEFS)
 	klayout -zz -rd design_name=$* -rd in_def=$(@D)/6_final.def \
-	  -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds -rd seal_file= -rd layer_map= \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/logs/6_final_gds.log
 
@@ -119,17 +129,19 @@ tile-signoff: $(TILE)/6_final.odb $(TILE)/6_final.gds
 
 # The block places the tile by its abstract and its timing views.
 $(TOP)/2_floorplan.odb: $(TILE)/ddm_tile.lef $(TILE)/ddm_tile_slow.lib $(TILE)/ddm_tile_fast.lib $(TILE)/ddm_tile_typ.lib
+$(TOP)/7_cts.odb: flow/ddm_top/sram_clock.tcl
+$(TOP)/8_grt.odb: flow/ddm_top/tile_antennas.tcl
 
 # ----------------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------------
-# One session a corner, because with several corners loaded every view gets
-# the slow corner's clock to output.
-$(TILE)/ddm_tile.lef: $(TILE)/placed.odb flow/abstract.tcl $(COMMON)
+# Views of the routed tile, one session a corner, because with several
+# corners loaded every view gets the slow corner's clock to output.
+$(TILE)/ddm_tile.lef: $(TILE)/6_final.odb flow/abstract.tcl $(COMMON)
 	mkdir -p $(@D)/logs
 	LEVEL=ddm_tile VIEW=lef $(OPENROAD) -log $(@D)/logs/abstract_lef.log flow/abstract.tcl
 
-$(TILE)/ddm_tile_%.lib: $(TILE)/placed.odb flow/abstract.tcl $(COMMON) constraints/ddm_tile_func.sdc
+$(TILE)/ddm_tile_%.lib: $(TILE)/6_final.odb flow/abstract.tcl $(COMMON) constraints/ddm_tile_func.sdc
 	mkdir -p $(@D)/logs
 	LEVEL=ddm_tile VIEW=$* $(OPENROAD) -log $(@D)/logs/abstract_$*.log flow/abstract.tcl
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-read_db [stage_file placed]
+read_db [stage_file 6_final]
 
 set view $::env(VIEW)
 if {$view eq "lef"} {
@@ -11,12 +11,16 @@ if {$view eq "lef"} {
   exit
 }
 
-# The view is written from placement parasitics, so the block's timing rests
-# on an estimate until the tile is routed.
+# Views come from the routed tile with its built tree, so each arc holds the
+# tile's own clock insertion delay. The driving cell is left out of the
+# constraints, because write_timing_model adds its delay to every arc from a
+# port.
 read_timing_views $view
 set ::timing_view 1
+set ::clock_tree_built 1
 read_constraints func
+set_propagated_clock [all_clocks]
 set_parasitic_model
-estimate_parasitics -placement
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_timing_model -library_name ddm_tile_$view -cell_name ddm_tile \
   [file join $build_dir ddm_tile_$view.lib]

@@ -22,7 +22,13 @@ estimate_parasitics -placement
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit's Liberty allows a fanout of 8 on every net, clock nets included,
-# so a leaf buffer drives at most eight sinks.
+# so a leaf buffer drives at most eight sinks. The tree balances the tiles by
+# the insertion delay in their Liberty views. The block's SRAMs get a branch
+# of their own after the tree.
+if {$level eq "ddm_top"} {
+  source [file join $project_dir flow ddm_top sram_clock.tcl]
+  detach_sram_clocks
+}
 repair_clock_inverters
 clock_tree_synthesis \
   -sink_clustering_enable \
@@ -36,8 +42,48 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+if {$level eq "ddm_top"} {
+  build_sram_branch
+  tune_sram_branch [file join $build_dir reports 7_cts.sram_clock.rpt]
+}
+
 # The tree builder can leave a trunk buffer over the fanout limit, which
-# repair never touches on a clock net, so the stage stops on it.
+# repair never touches on a clock net. Its loads are split by position into
+# groups of eight, each behind a buffer of its own, and the stage stops on any
+# net still over the limit.
+set split_master [[ord::get_db] findMaster $plan(cts_sink_buffer)]
+set splits 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $plan(cts_cluster_size)} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $plan(cts_cluster_size)} {
+    set group [lrange $loads $first [expr {$first + $plan(cts_cluster_size) - 1}]]
+    incr splits
+    set buffer [odb::dbInst_create [ord::get_db_block] $split_master clock_split_$splits]
+    set split_net [odb::dbNet_create [ord::get_db_block] clock_split_$splits]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
 set crowded {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 load_stage 7_cts
 set_propagated_clock [all_clocks]
 
+if {$level eq "ddm_top"} {
+  source [file join $project_dir flow ddm_top tile_antennas.tcl]
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

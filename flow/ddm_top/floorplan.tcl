@@ -134,9 +134,18 @@ foreach sram $power_srams {
 }
 
 # No cells in the channels between tiles, which carry the chain's wires.
+# Their rows are removed too. The routed tile's abstract has its Metal5
+# straps as supply pins, and pdngen then cannot reach the rails left in a
+# channel (PDN-0179).
 foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
   odb::dbBlockage_create $block [[$left getBBox] xMax] [[$left getBBox] yMin] \
     [[$right getBBox] xMin] [[$right getBBox] yMax]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [[$left getBBox] xMax] && [$box xMax] <= [[$right getBBox] xMin]} {
+      odb::dbRow_destroy $row
+    }
+  }
 }
 
 # The tile abstract comes from a placed tile, without its own wiring, so the

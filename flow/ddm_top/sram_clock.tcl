@@ -1,0 +1,179 @@
+# ----------------------------------------------------------------------------
+# sram_clock.tcl : early clock branch to the block's SRAMs
+# ----------------------------------------------------------------------------
+# The SRAMs' data inputs need about 1 ns of hold, and their read data gains
+# the same when their clock leads the registers'. So the SRAM clock pins are
+# kept out of the tree and fed from the clock port by a branch of their own,
+# delayed until it leads the registers' mean arrival by sram_clock_lead.
+
+set sram_clock_lead  1.0
+set sram_clock_pins  {A_CLK B_CLK}
+set sram_clock_cell  sg13g2_buf_8
+set sram_delay_cell  sg13g2_dlygate4sd3_1
+
+proc sram_clock_iterms {} {
+  global srams sram_clock_pins
+  set found {}
+  foreach sram $srams {
+    foreach inst [instances_of $sram] {
+      foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port_net {} {
+  return [[[ord::get_db_block] findBTerm clk] getNet]
+}
+
+# Before the tree
+proc detach_sram_clocks {} {
+  set port_net [clock_port_net]
+  foreach iterm [sram_clock_iterms] {
+    if {[$iterm getNet] ne $port_net} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on the clock port's net"
+    }
+    $iterm disconnect
+  }
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc mean_position {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# insert_buffer may number the names that it is given, so the new net is
+# found from a load.
+proc clock_net_of {load} {
+  set net [$load getNet]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Mean arrival (ns) at the SRAM clock pins and at the registers, by corner
+proc sram_clock_arrivals {} {
+  lassign [::clock_arrival::measure clk] name pins register_means
+  set sram_times {}
+  foreach iterm [sram_clock_iterms] {
+    set pin [sta::find_pin [iterm_name $iterm]]
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+      if {$clock ne "clk"} continue
+      dict for {corner time} $corners {
+        dict lappend sram_times $corner $time
+      }
+    }
+  }
+  set result {}
+  dict for {corner times} $sram_times {
+    set sram [expr {1e9 * [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set registers [expr {1e9 * [dict get $register_means $corner]}]
+    dict set result $corner [list $sram $registers [expr {$registers - $sram}]]
+  }
+  return $result
+}
+
+# After the tree: one buffer at the port, then one for each SRAM column and
+# one for the power row, each near the pins it drives.
+proc build_sram_branch {} {
+  global sram_clock_cell plan
+  set block [ord::get_db_block]
+  set port_net [clock_port_net]
+  set iterms [sram_clock_iterms]
+  foreach iterm $iterms {
+    $iterm connect $port_net
+  }
+  estimate_parasitics -placement
+
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set port_x [ord::dbu_to_microns [$port_box xMin]]
+  set port_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 10.0}]
+  insert_buffer -buffer_cell $sram_clock_cell -net [$port_net getName] \
+    -load_pins [lmap iterm $iterms {iterm_name $iterm}] \
+    -location [list $port_x $port_y] -buffer_name clk_sram_root -net_name clk_sram
+  set root_net [clock_net_of [lindex $iterms 0]]
+  set ::sram_clock_root [[$root_net getFirstOutput] getInst]
+
+  # Groups by column, from the I or Q SRAM's tile index, and the power row
+  set groups {}
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    if {[regexp {u_sram_[iq](\d+)/} $name -> column]} {
+      dict lappend groups column$column $iterm
+    } else {
+      dict lappend groups power $iterm
+    }
+  }
+
+  # Column buffers sit in the integrator channel, midway between the I row's
+  # pins and the Q row's.
+  dict for {group members} $groups {
+    lassign [mean_position $members] x y
+    insert_buffer -buffer_cell $sram_clock_cell -net [$root_net getName] \
+      -load_pins [lmap iterm $members {iterm_name $iterm}] \
+      -location [list $x $y] -buffer_name clk_sram_$group -net_name clk_sram_$group
+    clock_net_of [lindex $members 0]
+  }
+}
+
+# Delay cells ahead of the root until the branch leads the registers by
+# about sram_clock_lead at the corner where it leads least
+proc tune_sram_branch {report_file} {
+  global sram_clock_lead sram_delay_cell
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+  puts $report [format "%-8s %-6s %10s %10s %10s" step corner sram_ns regs_ns lead_ns]
+
+  set step 0
+  set previous ""
+  set delay 0.0
+  while {1} {
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [sram_clock_arrivals]
+    dict for {corner values} $arrivals {
+      puts $report [format "%-8d %-6s %10.3f %10.3f %10.3f" $step $corner {*}$values]
+    }
+    set lead [tcl::mathfunc::min {*}[lmap {corner values} $arrivals {lindex $values 2}]]
+    set excess [expr {$lead - $sram_clock_lead}]
+    if {$previous ne ""} {
+      set delay [expr {$previous - $lead}]
+    }
+    if {$excess <= 0.0 || ($delay > 0.0 && $excess < $delay / 2.0) || $step >= 16} break
+
+    set root_input [$::sram_clock_root findITerm A]
+    lassign [iterm_center $root_input] x y
+    incr step
+    insert_buffer -buffer_cell $sram_delay_cell -net [[$root_input getNet] getName] \
+      -load_pins [iterm_name $root_input] -location [list $x $y] \
+      -buffer_name clk_sram_delay$step -net_name clk_sram_delay$step
+    clock_net_of $root_input
+    set previous $lead
+  }
+  close $report
+}
