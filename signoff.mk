@@ -9,8 +9,8 @@ OWN_MAKEFILE  := $(lastword $(MAKEFILE_LIST))
 # ----------------------------------------------------------------------------
 # Sign-off runs of each level, and the files that they write
 BUILD         ?= build
-TILE_SIGNOFF  ?= $(BUILD)/signoff-tile
-TOP_SIGNOFF   ?= $(BUILD)/signoff-top
+TILE_SIGNOFF  ?= $(BUILD)/signoff/ddm_tile
+TOP_SIGNOFF   ?= $(BUILD)/signoff/ddm_top
 TILE_NETLIST  ?= $(TILE_SIGNOFF)/layout/final.v
 TOP_NETLIST   ?= $(TOP_SIGNOFF)/layout/final.v
 TILE_SPEF_DIR ?= $(TILE_SIGNOFF)/parasitics
@@ -96,3 +96,21 @@ own-checks-fail:
 	python3 scripts/current_density.py --demo-fail > $(OWN_FAIL)/current_density_cases.log
 	$(call expect_failure,clock_slew_limit,CLOCK_SLEW_SDC_DIR=$(CASES)/own_checks_clock_slew FLAT_OUT=$(OWN_FAIL)/clock_slew_limit \
 	  FLAT_EXTRA_SDC=$(CASES)/own_checks_clock_slew/clock_path_limit.sdc $(OWN_STA) scripts/clock_slew.tcl,^FAIL slew/func/slow)
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the command on each level, then the project's own
+# scripts. Every step runs; the target fails at the end if any failed.
+.PHONY: signoff
+signoff:
+	failed=0; \
+	$(MAKE) tile-final tile-views || failed=$$((failed + 1)); \
+	signoff run signoff/ddm_tile.toml --out $(TILE_SIGNOFF) || failed=$$((failed + 1)); \
+	$(MAKE) $(BUILD)/ddm_top/6_final.odb $(BUILD)/ddm_top/6_final.gds || failed=$$((failed + 1)); \
+	signoff run signoff/ddm_top.toml --out $(TOP_SIGNOFF) || failed=$$((failed + 1)); \
+	$(MAKE) own-checks || failed=$$((failed + 1)); \
+	scripts/four_state_sim.sh || failed=$$((failed + 1)); \
+	scripts/scan_shift_sim.sh $(TILE_DB) $(TOP_DB) $(BUILD)/scan-shift || failed=$$((failed + 1)); \
+	echo "make signoff: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
