@@ -68,7 +68,7 @@ foreach net [[ord::get_db_block] getNets] {
     set group [lrange $loads $first [expr {$first + $plan(cts_cluster_size) - 1}]]
     incr splits
     set buffer [odb::dbInst_create [ord::get_db_block] $split_master clock_split_$splits]
-    set split_net [odb::dbNet_create [ord::get_db_block] clock_split_$splits]
+    set split_net [odb::dbNet_create [ord::get_db_block] clock_split_net_$splits]
     $split_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $split_net

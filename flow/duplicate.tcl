@@ -96,9 +96,17 @@ set candidates [lsort -real -index 0 $candidates]
 # ----------------------------------------------------------------------------
 # Cloning
 # ----------------------------------------------------------------------------
-# A clone shares every input of its original (D, clock, reset, scan data and
-# scan enable), so it holds the same value in every mode. The original keeps
-# its place in the scan chain and the group of loads nearest to it.
+# A clone shares the functional inputs of its original (D, clock, reset and
+# scan enable), so it holds the same value in functional mode. The original
+# keeps the group of loads nearest to it. The clones follow the original in
+# its scan chain, each taking scan data from the Q before it, and the
+# original's successor (a flop's SCD or a tile's scan input) moves to the
+# last clone's Q.
+proc chain_successor {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  return [expr {$pin eq "SCD" || ([[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin])}]
+}
+
 set duplication_report [open [file join $build_dir reports duplicated.rpt] w]
 puts $duplication_report [format "%-60s %8s %6s %6s" register slack loads copies]
 set clones 0
@@ -108,10 +116,10 @@ foreach entry $candidates {
   set buffers {}
   set loads [leaf_loads $net buffers]
 
-  # Scan data to the next flop of the chain stays on the original.
+  # The next stage of the chain is no logic load.
   set logic_loads {}
   foreach iterm $loads {
-    if {[[$iterm getMTerm] getName] ne "SCD"} {
+    if {![chain_successor $iterm]} {
       lappend logic_loads $iterm
     }
   }
@@ -137,6 +145,14 @@ foreach entry $candidates {
     incr index
   }
 
+  set chain_net [[$inst findITerm Q] getNet]
+  set successors {}
+  foreach iterm [$chain_net getITerms] {
+    if {[chain_successor $iterm]} {
+      lappend successors $iterm
+    }
+  }
+
   set copy 0
   set index -1
   foreach group $groups {
@@ -146,11 +162,13 @@ foreach entry $candidates {
     set clone [odb::dbInst_create $block [$inst getMaster] $name]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "Q" || [$iterm getNet] eq "NULL"} continue
+      if {$pin in {Q SCD} || [$iterm getNet] eq "NULL"} continue
       [$clone findITerm $pin] connect [$iterm getNet]
     }
+    [$clone findITerm SCD] connect $chain_net
     set clone_net [odb::dbNet_create $block "${name}_q"]
     [$clone findITerm Q] connect $clone_net
+    set chain_net $clone_net
     foreach load $group {
       $load disconnect
       $load connect $clone_net
@@ -159,6 +177,10 @@ foreach entry $candidates {
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
     incr clones
+  }
+  foreach iterm $successors {
+    $iterm disconnect
+    $iterm connect $chain_net
   }
   puts $duplication_report [format "%-60s %8.3f %6d %6d" [$inst getName] $slack [llength $logic_loads] $copies]
 }

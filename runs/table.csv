@@ -31,3 +31,12 @@ tile-cts-4,2026-12-24,ddm_tile,cts,,,,,,,"stopped by the stage's own check: 2 cl
 tile-route-3,2026-12-24,ddm_tile,final,0.176,0.000,0.041,0,0,403414,"sg13g2_buf_4 leaves, hold margin 0.08 ns; 19929 cells, utilization 52.9%; clock latency 1.93 ns, slew 125 ps at typical"
 signoff-tile-3,2026-12-24,ddm_tile,signoff,0.176,0.000,0.041,,0,403414,"SIGNOFF PASS (27 passed), run with --record; 20.9 mW, IR drop 0.05%, wire 1.045 m"
 signoff-tile-4,2026-12-24,ddm_tile,signoff,0.176,0.000,0.041,,0,403414,"SIGNOFF PASS (28 passed), record compared against runs/signoff.csv"
+tile-views-1,2026-12-24,ddm_tile,views,,,,,,,"LEF and slow, typical and fast Liberty from 6_final.odb, one session each, extracted wires, no input driving cell; clock tree path 1.00 to 1.37 ns slow, 0.43 to 0.56 ns fast"
+top-place-7,2026-12-24,ddm_top,placed,0.000,0.000,-0.639,,,513925,"routed tile views; first try stopped at PDN-0179 on rails in the channels, whose rows are now removed; utilization 51.1%; hold -0.406 at fast"
+top-cts-1,2026-12-24,ddm_top,cts,,,,,,,"stopped by the stage's fanout check: 3 clock nets over 8, clknet_0_u_stream/gen_entry[2].entry_clk (16)"
+top-cts-2,2026-12-24,ddm_top,cts,,,,,,,"crashed (signal 11 in insert_buffer) while splitting the crowded clock nets by pin name; split now made in the database"
+top-cts-3,2026-12-24,ddm_top,cts,0.068,0.000,0.070,,,558275,"SRAM branch leads the registers by 1.52 ns slow and 0.41 ns fast (no delay cells); 695 hold buffers; utilization 52.7%"
+top-grt-1,2026-12-24,ddm_top,grt,0.283,0.000,-0.032,0,,564531,"no overflow, 20% of resources; 162 tile antenna diodes, then 60 diodes and 83 jumpers, none left; hold miss u_tile0/drain_i[6] to u_slice0 at fast; utilization 52.9%"
+scanfix-1,2026-12-24,both,placed,,,,,,,"clones stitched after their originals in build/scanfix; scan_shift_sim 17 passed, 0 failed, 3774 of 3774 tile and 21029 of 21029 block flops on chains (before 3772 and 21010); placement figures unchanged"
+top-route-1,2026-12-24,ddm_top,final,-1.707,-20.010,-0.090,0,,564607,"figures from signoff-top-1; router 0 markers, 0 antennas after 14 more diodes; GDS merges SRAM and tile layouts; utilization 52.9%; clock split nets renamed apart from their buffers"
+signoff-top-1,2026-12-24,ddm_top,signoff,-1.707,-20.010,-0.090,,,564607,"SIGNOFF FAIL: crossings unlisted, tie net slew 61.9 ns, 31 pins over 300 fF, recovery -0.714, setup -1.707 (48), hold -0.090 (tile drain), SRAM BIST_MEN wires in lvs, u_tile0 scan_in in equiv and rtl; routing, IR, power, gatesim, mutants pass"

@@ -97,4 +97,7 @@ hold repair 299 delay cells.
 
 The flow's own timing after routing (``9_route.rpt``) reads setup about
 1.7 ns better than sign-off, so only sign-off's figures are used. The block's
-views of the tile are still written from the placed database.
+views of the tile are written from this routed database (see "Runs top-place-7
+to signoff-top-1", section 1).
+
+.. image:: ddm_tile_routed.png

@@ -4,15 +4,14 @@
 
 import pya
 
-# IHP SG13G2 GDS layers drawn, bottom first, with their colours
+# IHP SG13G2 GDS layers drawn, bottom first, with their colours. The
+# TopMetal supply straps would hide the signal wiring and are left out.
 LAYERS = [
     ("Metal1",    8,   0x4070d0),
     ("Metal2",    10,  0xd04040),
     ("Metal3",    30,  0x40a040),
     ("Metal4",    50,  0xc09020),
     ("Metal5",    67,  0x9040c0),
-    ("TopMetal1", 126, 0x808080),
-    ("TopMetal2", 134, 0x404040),
 ]
 
 view = pya.LayoutView()

@@ -2,8 +2,9 @@
 # ddm_top.toml : sign-off configuration of the correlator block
 # ----------------------------------------------------------------------------
 
-include = "signoff/ddm_top.limits.toml"
-design  = "design.json"
+include  = "signoff/ddm_top.limits.toml"
+design   = "design.json"
+patience = 3                       # 6 mm2 of core with four tiles and ten SRAMs
 
 [files]
 synth = "build/ddm_top/1_synth.v"
@@ -27,10 +28,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
-name = "ddm_tile"
-lef  = "build/ddm_tile/ddm_tile.lef"
-gds  = "build/ddm_tile/6_final.gds"
-lib  = { slow = "build/ddm_tile/ddm_tile_slow.lib", typical = "build/ddm_tile/ddm_tile_typ.lib", fast = "build/ddm_tile/ddm_tile_fast.lib" }
+name   = "ddm_tile"
+lef    = "build/ddm_tile/ddm_tile.lef"
+gds    = "build/ddm_tile/6_final.gds"
+lib    = { slow = "build/ddm_tile/ddm_tile_slow.lib", typical = "build/ddm_tile/ddm_tile_typ.lib", fast = "build/ddm_tile/ddm_tile_fast.lib" }
+report = "build/signoff-tile-4/report.json"   # the tile's passing run
 
 # Scan ports in functional mode, held by case analysis; half the period each side
 [[timing.port]]
