@@ -38,5 +38,5 @@ top-cts-2,2026-12-24,ddm_top,cts,,,,,,,"crashed (signal 11 in insert_buffer) whi
 top-cts-3,2026-12-24,ddm_top,cts,0.068,0.000,0.070,,,558275,"SRAM branch leads the registers by 1.52 ns slow and 0.41 ns fast (no delay cells); 695 hold buffers; utilization 52.7%"
 top-grt-1,2026-12-24,ddm_top,grt,0.283,0.000,-0.032,0,,564531,"no overflow, 20% of resources; 162 tile antenna diodes, then 60 diodes and 83 jumpers, none left; hold miss u_tile0/drain_i[6] to u_slice0 at fast; utilization 52.9%"
 scanfix-1,2026-12-24,both,placed,,,,,,,"clones stitched after their originals in build/scanfix; scan_shift_sim 17 passed, 0 failed, 3774 of 3774 tile and 21029 of 21029 block flops on chains (before 3772 and 21010); placement figures unchanged"
-top-route-1,2026-12-24,ddm_top,final,-1.707,-20.010,-0.090,0,,564607,"figures from signoff-top-1; router 0 markers, 0 antennas after 14 more diodes; GDS merges SRAM and tile layouts; utilization 52.9%; clock split nets renamed apart from their buffers"
-signoff-top-1,2026-12-24,ddm_top,signoff,-1.707,-20.010,-0.090,,,564607,"SIGNOFF FAIL: crossings unlisted, tie net slew 61.9 ns, 31 pins over 300 fF, recovery -0.714, setup -1.707 (48), hold -0.090 (tile drain), SRAM BIST_MEN wires in lvs, u_tile0 scan_in in equiv and rtl; routing, IR, power, gatesim, mutants pass"
+top-route-1,2026-12-24,ddm_top,final,-1.707,-20.010,-0.090,0,1650,564607,"figures from signoff-top-1; router 0 markers, 0 antennas after 14 more diodes; GDS merges SRAM and tile layouts; utilization 52.9%; clock split nets renamed apart from their buffers"
+signoff-top-1,2026-12-24,ddm_top,signoff,-1.707,-20.010,-0.090,,1650,564607,"SIGNOFF FAIL (23 passed): crossings unlisted, tie net slew 61.9 ns, 31 pins over 300 fF, recovery -0.714, setup -1.707 (48), hold -0.090 (tile drain), DRC M1.b 1130 and M1.e 520 at the I-row SRAM edge, SRAM BIST_MEN wires in lvs, u_tile0 scan_in in equiv and rtl, no record row; levels, routing, IR, power 109.1 mW, gatesim and mutants pass"

@@ -112,8 +112,13 @@ other change.
 
 ``signoff run signoff/ddm_top.toml --out build/signoff-top-1`` ran whole, with
 ``patience = 3`` for the block's size, and the tile's passing run named by
-the tile's ``[[macro]]`` (``report``). The failed items are listed in the
-following table, each with a row in ``signoff/pending``.
+the tile's ``[[macro]]`` (``report``). It ended in SIGNOFF FAIL with 23
+checks passed, and DRC took 29 minutes::
+
+    SIGNOFF FAIL ddm_top (not signed off): 23 passed; failed: equiv, rtl, crossings, drc, lvs, slack, electrical, record
+
+The failed items are listed in the following table, each with a row in
+``signoff/pending``.
 
 =============  ==============================================  ===============================================
 Check          Seen                                            Cause
@@ -134,18 +139,21 @@ slack          hold -0.090 ns (slow) and -0.078 ns (fast),     Tile drain output
                11 to 31 endpoints                              registers, left by hold repair (RSZ-0064).
 lvs            6 faults at the SRAMs' edge: a wire touches     Net that ties every BIST pin of a south-facing
                inner Metal1 at the BIST_MEN pin                SRAM to one ``sg13g2_tielo``.
-drc            M1.b 1,140 and M1.e 527 markers, 1,585 of       The spine row's top Metal1 rail reaches the
-               them along y = 771 um                           south edge of the I-row SRAMs.
+drc            M1.b 1,130 and M1.e 520 markers, most along     The spine row's top Metal1 rail reaches the
+               y = 771 um                                      south edge of the I-row SRAMs.
 equiv, rtl     8 of 3,244 macro inputs differ:                 The block's chains end on the tile's scan
                ``u_tile0/scan_in[0]`` to ``[7]``               inputs, which the RTL takes from the ports.
 rtl            9 of 5,876 registers undecided                  Left open while the scan inputs differ
                (``u_control.u_code_gen`` jump bits)
+record         ``runs/signoff.csv has no row for ddm_top``     No passing run has recorded the block yet.
 =============  ==============================================  ===============================================
 
 Design, bench, coverage, mutants, gate simulation, structure, placement,
 grid, parasitics, corners, clocks, constraints, exceptions, macros, antenna,
-power, IR drop and routing pass, and the DRC decks of the front end, the
-wells and the extra rules have no marker. The flow's own figures after routing read
+power, IR drop, routing, levels and goals pass, and the DRC decks of the
+front end, the wells and the extra rules have no marker. Power is 109.1 mW,
+with each tile counted at its own run's 20.9 mW, and the block has 2.39 m of
+signal wire. The flow's own figures after routing read
 setup +1.52 ns and hold -0.78 ns, far from sign-off's, so they are not used.
 
 A first try at the tie net, ``repair_tie_fanout`` before legalisation, gave

@@ -32,7 +32,7 @@ name   = "ddm_tile"
 lef    = "build/ddm_tile/ddm_tile.lef"
 gds    = "build/ddm_tile/6_final.gds"
 lib    = { slow = "build/ddm_tile/ddm_tile_slow.lib", typical = "build/ddm_tile/ddm_tile_typ.lib", fast = "build/ddm_tile/ddm_tile_fast.lib" }
-report = "build/signoff-tile-4/report.json"   # the tile's passing run
+report = "build/signoff/ddm_tile/report.json"   # the tile's run from make signoff
 
 # Scan ports in functional mode, held by case analysis; half the period each side
 [[timing.port]]

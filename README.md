@@ -10,13 +10,13 @@ each finished 288-cell map on a 32-bit AXI4-Stream port. Four hardened tiles
 specification, the interface (ports, ring registers and access rules) and the
 design review are in doc/.
 
-![Placed block](runs/ddm_top_placed.png)
+![Routed block](runs/ddm_top_routed.png)
 
 ## Status
 
-The figures below come from the flow runs of commit afbb256 (the tile's
-sign-off runs signoff-tile-3 and signoff-tile-4, placement runs tile-place-6
-and top-place-6) and the bench, coverage and mutant runs recorded in the run
+The figures below come from the flow of commit afbb256 for the tile (its
+sign-off runs signoff-tile-3 and signoff-tile-4) and of commit c3a0f5f for the
+block (top-place-7 to signoff-top-1, on the views of that signed-off tile) and the bench, coverage and mutant runs recorded in the run
 record on testbench, coverage and mutant runs, on the same RTL apart from the
 code generator's constant function (runs cg-top-bench and cg-top-mut).
 
@@ -32,15 +32,17 @@ figure names the run that gave it (runs/table.csv and the records in runs/).
 | Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | sign-off bench v2-tile-final |
 | Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS | signoff-tile-4 |
 | Setup and hold at 8.1459 ns, tile, every mode and corner | slack not negative | setup +0.176 ns, hold +0.041 ns | signoff-tile-4 |
-| Setup at 8.1459 ns, slow corner, block | slack not negative | -0.071 ns placed (estimate on placed tile views) | top-place-6 |
-| Hold, block | slack not negative | -0.643 ns placed, ideal clocks, SRAM inputs | top-place-6 |
+| Block sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass, every miss in signoff/pending | signoff-top-1 |
+| Setup at 8.1459 ns, slow corner, block | slack not negative | -1.707 ns on 48 detector endpoints, recovery -0.714 ns | signoff-top-1 |
+| Hold, block | slack not negative | -0.090 ns slow, -0.078 ns fast, tile drain outputs to the slices | signoff-top-1 |
 | Utilization, tile | 52% | 52.9% | signoff-tile-4 |
-| Utilization, block | 52% | 51.1% placed | top-place-5 |
-| Channels between tiles | 25 um or less | 20.16 um | top-place-5 |
+| Utilization, block | 52% | 52.9% routed | top-route-1 |
+| Channels between tiles | 25 um or less | 20.16 um | top-route-1 |
 | Tile clock insertion | about 2 ns | 1.93 ns mean at the slow corner | signoff-tile-4 |
 | Clock insertion at the sample ports | 5.1 ns or less | not measured yet | |
 | Static IR drop, tile | 2.0% | 0.05% at 20.9 mW | signoff-tile-4 |
-| Static IR drop, block | 1.0% | not measured yet | |
+| Static IR drop, block | 1.0% | 0.13% at 109.1 mW | signoff-top-1 |
+| Placed cells, both levels | about 83,000 | 83,262 (four tiles and the block's own) | signoff-top-1 |
 | Coverage, lines and branches | 90% | top 100% and 99.8%, tile 100% and 100% | v2-cov-top-final, v2-cov-tile-final |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | v2-mut-top-after, v2-mut-tile-after |
 
@@ -52,17 +54,25 @@ signoff-tile-4).
 
 Open:
 
-- Clock tree, routing, GDS and a whole `signoff run` of the block.
-- Block hold at the SRAM data inputs (-0.643 ns with ideal clocks at
-  placement), left to the early SRAM clock branch.
-- Register clones from the duplication stage take scan data but sit on no
-  chain (scripts/scan_shift_sim.sh, 2 failures).
-- The project's own checks for flat timing, clock insertion at the sample
-  ports, utilization on the final layout, grid current density and clock
-  slew are not yet run on a final layout.
-- Six top control mutants survive, with the readings in that record.
+- The block fails sign-off (signoff-top-1). Its misses, each in
+  signoff/pending with its figure: setup on an unbuffered detector net,
+  reset recovery, hold at the tile drain inputs, a tie cell with 2,301
+  loads, capacitance on 31 pins, Metal1 spacing where the spine row's rail
+  meets the I-row SRAMs, the BIST tie wire at six SRAMs in LVS, the tile
+  scan inputs in equivalence, unlisted crossings, and no recorded figures.
+- Register clones now join the scan chain after their originals (scanfix-1,
+  scan shift 17 passed, 0 failed). That changes the duplication stage, so
+  both levels are placed again by the next `make`, and the tile needs a new
+  sign-off run on the current flow.
+- The project's own checks (flat timing, clock insertion at the sample
+  ports, current density, clock slew) have not yet run on a final layout of
+  both levels; utilization has (tile 51.9%).
+- Six top control mutants survive, with the readings in the run record on
+  testbench, coverage and mutant runs.
 - The block's grid has no Metal5 straps over its own cells (see the
-  specification, section 6).
+  specification, section 6), and the SRAM branch leads the registers by
+  1.52 ns at the slow corner and 0.41 ns at the fast one.
+- RTL freeze is not declared.
 
 The design is not signed off: the tile is, the block is not. Only `signoff
 run` giving SIGNOFF PASS at both levels signs it off.
