@@ -46,7 +46,9 @@
       "+test=reset_offsets",
       "+test=ring_offsets",
       "+test=long_interval",
-      "+test=prn_sweep"
+      "+test=prn_sweep",
+      "+test=ring_reset_update",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/specification.rst",

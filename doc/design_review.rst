@@ -81,3 +81,24 @@ S5    medium    The plan said both that the count loads at a    The count and th
                 map's first interval and that a lowered count   interval. The rule that a lowered count ends    lowered during a map
                 ends the current map.                           the current map was removed.
 ====  ========  ==============================================  ==============================================  ==================================================
+
+3 Crossing review
+=================
+
+Writing the crossing entries of the block's sign-off configuration meant
+reading each path of the ring crossing against the specification. That gave
+the two faults in the following table. Both were in the RTL and are fixed
+there. Each test fails on the RTL before the fix.
+
+====  ========  ==============================================  ==============================================  ==================================================
+ID    Severity  Failing case                                    Fix                                             Covering test or run
+====  ========  ==============================================  ==============================================  ==================================================
+C1    high      A ``ring_update`` during a ring reset committed  The commit is gated by the synchronized ring    ``ddm_top_tb`` ``+test=ring_reset_update``: ring
+                the cleared chain. With a transfer held back    reset, so an update in reset is ignored, as     reset with ``ring_update`` high at six phases
+                by a word send, the compute side then captured  the interface states.                           against ``ring_clk``; the old RTL ran a zero set
+                an all-zero set.                                                                                in three of six trials
+C2    medium    A compute reset let the status snapshot reload  The snapshot also waits for compute-ready, so   ``ddm_top_tb`` ``+test=status_reset``: ``rst_n``
+                while the ring side could be loading its        it holds through the reset.                     at ten offsets across a handshake, status read
+                mirror, so the ring could read a torn or zero                                                   during the reset; the old RTL read zeros at three
+                status.
+====  ========  ==============================================  ==============================================  ==================================================

@@ -386,16 +386,23 @@ A compute reset alone does the following.
   again when it rises, so the correlator returns to its configuration without
   a new ``ring_update``. The first map after the reset starts at the first
   epoch that loads that set.
+- The status copy in the ring domain keeps the last status taken before the
+  reset, which is at most about 1 us old. The compute side holds that status through the reset, so a load of
+  the ring's copy that the reset overtakes is never torn, and the counts read
+  0 once the status handshake has run again after the release.
 
 A ring reset alone does the following.
 
 - The ring chain, the request and the committed-set flag are cleared, and
   ``ring_so`` is low. The committed data registers have no reset, so a set
-  being captured by the compute side is never torn.
+  being captured by the compute side is never torn. A ``ring_update`` while
+  the ring reset is asserted, or before its release has passed the
+  synchronizer, is ignored and the committed set keeps its value.
 - The compute side keeps its settings and its pending set, and carries on.
 - No set is sent again until the next ``ring_update``. A set whose
-  ``ring_update`` came less than 12 ``ring_clk`` cycles before the ring reset
-  may or may not reach the compute domain, but it is never torn.
+  ``ring_update`` came less than 12 ``ring_clk`` cycles before the ring reset,
+  plus 33 ``clk`` cycles if a freeze falls in that time, may or may not reach
+  the compute domain, but it is never torn.
 - The status copy in the ring domain reads 0 until the status handshake has
   run once after the release (about 0.4 us).
 

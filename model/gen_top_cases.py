@@ -29,6 +29,7 @@ UPDATE_QUIET    = 16
 PENDING_DELAY   = 20             # ring_update to pending set: 12 ring cycles plus 33 clk cycles
 DETECT_DELAY    = 8 * BLOCK_SAMPLES
 STATUS_WINDOW   = DETECT_DELAY + 40
+SEND_CYCLES     = 33             # freeze and word send, clk cycles from the freeze strobe
 
 def lags_per_tile():
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "ddm_pkg.sv")
@@ -39,6 +40,7 @@ def lags_per_tile():
 EV_END, EV_RESIDUAL, EV_RESET, EV_TREADY = 0x00, 0x01, 0x02, 0x03
 EV_SHIFT, EV_UPDATE, EV_RING_RST, EV_RING_END = 0x10, 0x11, 0x12, 0x1F
 FLAG_AFTER_UPDATE, FLAG_STEER_AFTER, FLAG_CAPTURE, FLAG_CAPTURE_SHIFT, FLAG_RELATIVE = 1, 2, 4, 8, 16
+FLAG_STATUS_ONLY, FLAG_CLOCKED = 32, 64
 MAP_REQUIRED, MAP_HAS_ALT, MAP_LAST = 1, 2, 1 << 15
 
 # Nominal steering values
@@ -91,6 +93,7 @@ class Case:
         self.freezes = set()
         self.pending_windows = []    # (update, pending) file indices
         self.file_of = {}            # model sample index -> file index
+        self.gaps = {}               # file index -> extra clk cycles after it
 
         # Ring side
         self.chain = Config()
@@ -173,6 +176,7 @@ class Case:
                 action(branch.model)
         i_code, q_code = self.next_code()
         gap = self.rng.randrange(1, 4) if self.rng.random() < self.gap_chance else 0
+        gap = self.gaps.pop(index, gap)
         self.samples.append(gap << 4 | i_code << 2 | q_code)
         self.file_of[model.sample_index] = index
         for branch in self.branches:
@@ -276,6 +280,16 @@ class Case:
         self.chain = config
         return self.ring_free
 
+    def read_status(self, at, offset):
+        """Capture and shift out the status part alone, offset ring cycles
+        after strobe at. The status expected is the one before strobe at."""
+        self.ring_words.append(self.rng.getrandbits(RING_BITS))
+        self.ring_event(EV_SHIFT, sample=at, flags=FLAG_CAPTURE | FLAG_STATUS_ONLY, offset=offset,
+                        param=len(self.ring_words) - 1)
+        self.captures.append(at)
+        self.ring_free = at + ring_cycles_to_samples(offset + STATUS_BITS + 3)
+        self.chain = None
+
     def update(self, at=None, pending=True, avoid_freeze=True):
         """Commit the chain. The model takes the set as pending 20 samples later."""
         start = max(self.index, self.ring_free) if at is None else at
@@ -309,8 +323,12 @@ class Case:
         self.at(pending, lambda model: model.set_pending(config))
         self.pending_windows.append((resume, pending))
 
-    def ring_reset(self, length=4, relative=None, at=None):
-        if relative is not None:
+    def ring_reset(self, length=4, relative=None, at=None, clocked=None):
+        if clocked is not None:
+            self.advance(at + 1)
+            self.ring_event(EV_RING_RST, sample=at, flags=FLAG_CLOCKED, offset=clocked, length=length)
+            self.ring_free = at + math.ceil(clocked / 6) + ring_cycles_to_samples(length + 2)
+        elif relative is not None:
             self.ring_event(EV_RING_RST, flags=FLAG_RELATIVE, offset=relative, length=length)
             self.ring_free = self.index + ring_cycles_to_samples(relative + length + 2)
         else:
@@ -755,6 +773,65 @@ def scenario_ring_offsets(case):
     case.finish()
 
 
+def scenario_ring_reset_update(case):
+    rng = case.rng
+    config = steering_set(rng, BASE_FREQUENCY, code_chip=240)
+    case.point_signal(14, bin_frequency(BASE_FREQUENCY, 4))
+    start(case, config)
+    case.advance(case.index + case.samples_to_interval())
+
+    # Each trial commits the loaded set twice, once before the freeze and once
+    # so that its transfer waits for the end of the word send. The ring reset
+    # is asserted 33 clk cycles after the freeze strobe, the last cycle in
+    # which the request is still seen when the capture is allowed again.
+    # Trials lie four intervals and three clk cycles apart, which moves the
+    # clk edges 6.8 ns against ring_clk each time, so six trials cover the
+    # ring period.
+    interval = 16 * BLOCK_SAMPLES
+    freeze = case.index + case.samples_to_freeze()
+    for trial in range(6):
+        case.advance(freeze - 40)
+        case.gaps[freeze - 30] = 3
+        case.update()
+        case.update(at=freeze, pending=False, avoid_freeze=False)
+        case.ring_reset(length=5, at=freeze, clocked=SEND_CYCLES)
+
+        # Set in flight captured or lost, then both outcomes joined by a new commit
+        case.advance(freeze + 7)
+        case.fork(lambda model: model.set_pending(config))
+        case.shift(config, relative=2)
+        case.advance(case.ring_free)
+        case.update()
+        case.advance(freeze + 3 * interval + 3 * BLOCK_SAMPLES)
+        case.join()
+        freeze += 4 * interval
+    case.advance(case.index + interval)
+    case.finish()
+
+
+def scenario_status_reset(case):
+    rng = case.rng
+    config = steering_set(rng, BASE_FREQUENCY, code_chip=610, prn_index=11)
+    case.point_signal(40, bin_frequency(BASE_FREQUENCY, 1))
+    start(case, config)
+
+    # Compute reset at offsets across one status handshake period, each once
+    # the correlator tracks, has missed an update and has finished a map. The
+    # status is captured at least four ring cycles into the reset, after any
+    # mirror load that the reset overtook, and read while rst_n is still low.
+    for offset in range(0, 30, 3):
+        while not case.main.tracking:
+            case.advance(case.index + 1)
+        case.advance(case.index + 850)
+        trigger = case.index - 1
+        ring = math.ceil((offset * CLK_NS + 4 * RING_NS) / RING_NS)
+        case.read_status(trigger, ring)
+        length = math.ceil((ring + STATUS_BITS + 6) * RING_NS / CLK_NS)
+        case.compute_reset(length=length, offset=offset)
+    case.advance(case.index + 600)
+    case.finish()
+
+
 def long_interval_steps(case, phase):
     rng = case.rng
     config = steering_set(rng, BASE_FREQUENCY, code_chip=77, code_fraction=0x3FFFFF, length=150,
@@ -815,16 +892,18 @@ def scenario_prn_sweep(case):
 
 
 SCENARIOS = {
-    "workload":      (scenario_workload, 1),
-    "steering":      (scenario_steering, 2),
-    "settings":      (scenario_settings, 3),
-    "stream":        (scenario_stream, 4),
-    "compute_reset": (scenario_compute_reset, 5),
-    "ring_reset":    (scenario_ring_reset, 6),
-    "reset_offsets": (scenario_reset_offsets, 7),
-    "ring_offsets":  (scenario_ring_offsets, 8),
-    "long_interval": (scenario_long_interval, 9),
-    "prn_sweep":     (scenario_prn_sweep, 10),
+    "workload":          (scenario_workload, 1),
+    "steering":          (scenario_steering, 2),
+    "settings":          (scenario_settings, 3),
+    "stream":            (scenario_stream, 4),
+    "compute_reset":     (scenario_compute_reset, 5),
+    "ring_reset":        (scenario_ring_reset, 6),
+    "reset_offsets":     (scenario_reset_offsets, 7),
+    "ring_offsets":      (scenario_ring_offsets, 8),
+    "long_interval":     (scenario_long_interval, 9),
+    "prn_sweep":         (scenario_prn_sweep, 10),
+    "ring_reset_update": (scenario_ring_reset_update, 11),
+    "status_reset":      (scenario_status_reset, 12),
 }
 
 

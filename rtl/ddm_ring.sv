@@ -137,10 +137,12 @@ module ddm_ring
   // Commit
   // The committed set is held from the request until the acknowledge is
   // seen. An update in that time waits and takes the chain when the hold ends,
-  // which is why the controller leaves the chain still after an update.
+  // which is why the controller leaves the chain still after an update. An
+  // update during a ring reset is dropped, because the request is already
+  // low while the compute side may still be capturing.
   assign hold       = request & ~ack_sync;
   assign update_now = ring_update | update_waiting;
-  assign commit     = update_now & ~hold;
+  assign commit     = update_now & ~hold & ring_rst_sync_n;
 
   ddm_clock_gate u_committed_gate (
     .clk       (ring_clk),
@@ -257,9 +259,10 @@ module ddm_ring
     end
   end
 
-  // Held while the request is high
+  // Held while the request is high, and through a compute reset, which
+  // drops the request while the ring side may be loading its mirror
   always_ff @(posedge clk) begin
-    if (!status_request && !status_ack_sync) begin
+    if (compute_ready && !status_request && !status_ack_sync) begin
       status_snapshot <= {tracking, map_count, overflow_count, missed_count};
     end
   end

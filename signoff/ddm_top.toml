@@ -44,9 +44,47 @@ output_ns = [0.0, 4.07]
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rst_n", "ring_rst_n"]
+from   = ["u_control.u_ring.request", "u_control.u_ring.ack"]
+to     = ["u_control.u_ring.u_request_sync.stage1", "u_control.u_ring.u_ack_sync.stage1"]
+reason = "request and acknowledge of the four-phase set transfer, each a level held until the other side answers, through a ddm_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_ring.status_request", "u_control.u_ring.status_ack"]
+to     = ["u_control.u_ring.u_status_request_sync.stage1", "u_control.u_ring.u_status_ack_sync.stage1"]
+reason = "request and acknowledge of the four-phase status handshake, each a level held until the other side answers, through a ddm_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_ring.compute_ready"]
+to     = ["u_control.u_ring.u_ready_sync.stage1"]
+reason = "compute-ready level, low for the whole compute reset (at least 16 clk cycles, so three ring_clk edges see it), through a ddm_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_ring.committed"]
+to     = ["u_control.u_ring.pending_set"]
+reason = "committed set is held from a ring_clk cycle before the request until the synchronized acknowledge, at least 2 ring_clk cycles after the pending clock gate, enabled by the synchronized request, captures it; no update commits during a ring reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_ring.status_snapshot"]
+to     = ["u_control.u_ring.status_mirror"]
+reason = "status snapshot is loaded with the status request and held until the synchronized acknowledge falls, and through a compute reset, at least 2 ring_clk cycles before and 3 after the mirror load that the synchronized request enables"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_control.u_compute_reset_sync.stage1", "u_control.u_compute_reset_sync.stage2"]
 modes  = ["func"]
-reason = "asynchronous reset pins, released through ddm_reset_sync"
+reason = "compute reset asserts asynchronously and is released synchronously through the ddm_reset_sync two-flop chain on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_control.u_ring.u_ring_reset_sync.stage1", "u_control.u_ring.u_ring_reset_sync.stage2"]
+modes  = ["func"]
+reason = "ring reset asserts asynchronously and is released synchronously through the ddm_reset_sync two-flop chain on ring_clk"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
