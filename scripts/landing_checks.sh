@@ -30,9 +30,9 @@ step() {
 # Model self-checks
 step model python3 model/ddm_model.py
 
-# Lock, design, benches and mutants of both levels
-step tile-bench signoff run signoff/ddm_tile.toml --only lock,design,bench,mutants --out "$out/signoff-tile"
-step top-bench signoff run signoff/ddm_top.toml --only lock,design,bench,mutants --out "$out/signoff-top"
+# Lock, design, benches, coverage and mutants of both levels
+step tile-bench signoff run signoff/ddm_tile.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-tile"
+step top-bench signoff run signoff/ddm_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top"
 
 # Tile through global placement, floorplan check, early sign-off
 step tile-flow make flow-check

@@ -81,7 +81,7 @@ run` giving SIGNOFF PASS at both levels signs it off.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the landing checks: model self-checks, lock, design, bench and mutants of both levels, the tile flow through global placement with the floorplan check and its failing case, early sign-off of both levels |
+| `make test` | the landing checks: model self-checks, lock, design, bench, coverage and mutants of both levels, the tile flow through global placement with the floorplan check and its failing case, early sign-off of both levels |
 | `make tile-place`, `make top-place` | synthesis, floorplan, scan, power grid, placement and register duplication of each level |
 | `make tile-views` | the tile's LEF and its slow, typical and fast Liberty from the placed tile |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan check on a placed level |
