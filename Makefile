@@ -24,8 +24,8 @@ COMMON      := flow/common.tcl flow/plan.tcl
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: test top-early-synth check-floorplan-fails-gpl tile-synth tile-floorplan tile-gpl tile-place tile-views tile-early \
-        tile-cts tile-grt tile-route tile-final tile-signoff \
-        top-synth top-floorplan top-gpl top-place top-early flow-check \
+        tile-cts tile-grt tile-route tile-eco tile-final tile-signoff \
+        top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-final top-early flow-check \
         check-floorplan check-floorplan-top check-floorplan-final check-floorplan-fails pictures clean
 
 # ----------------------------------------------------------------------------
@@ -38,6 +38,7 @@ tile-place:      $(TILE)/placed.odb
 tile-cts:        $(TILE)/7_cts.odb
 tile-grt:        $(TILE)/8_grt.odb
 tile-route:      $(TILE)/9_route.odb
+tile-eco:        $(TILE)/10_eco.odb
 tile-final:      $(TILE)/6_final.odb $(TILE)/6_final.gds
 tile-views:      $(TILE)/ddm_tile.lef $(TILE)/ddm_tile_slow.lib $(TILE)/ddm_tile_fast.lib $(TILE)/ddm_tile_typ.lib
 
@@ -45,6 +46,11 @@ top-synth:       $(TOP)/1_synth.v
 top-floorplan:   $(TOP)/2_floorplan.odb
 top-gpl:         $(TOP)/5_gpl.odb
 top-place:       $(TOP)/placed.odb
+top-cts:         $(TOP)/7_cts.odb
+top-grt:         $(TOP)/8_grt.odb
+top-route:       $(TOP)/9_route.odb
+top-eco:         $(TOP)/10_eco.odb
+top-final:       $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -98,8 +104,12 @@ $(BUILD)/%/8_grt.odb: $(BUILD)/%/7_cts.odb flow/global_route.tcl $(COMMON)
 $(BUILD)/%/9_route.odb: $(BUILD)/%/8_grt.odb flow/detail_route.tcl $(COMMON)
 	$(call stage,flow/detail_route.tcl)
 
+# Repair on extracted wires, and reroute of what it changed
+$(BUILD)/%/10_eco.odb: $(BUILD)/%/9_route.odb flow/eco.tcl $(COMMON)
+	$(call stage,flow/eco.tcl)
+
 # The final database keeps the name that the sign-off configuration reads.
-$(BUILD)/%/6_final.odb: $(BUILD)/%/9_route.odb flow/final.tcl $(COMMON)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/10_eco.odb flow/final.tcl $(COMMON)
 	$(call stage,flow/final.tcl)
 
 # The layout view looks for its LEFs relative to the DEF, so both lie in the

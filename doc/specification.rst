@@ -54,6 +54,14 @@ Tile west edge to accumulator     6 cycles, fixed
 Despread-accumulates per cycle    4L = 48
 ================================  ==========================================
 
+1.2 RTL freeze
+--------------
+
+The RTL of both levels (rtl/) is frozen at commit c6f19aa, which holds the
+ring crossing fixes (design review, section 3). A later change to the RTL needs
+a reason from a report, a review finding or a failing test, and is entered
+in the design review with its covering test.
+
 2 Data flow
 ===========
 

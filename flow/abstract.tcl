@@ -20,7 +20,6 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-set_parasitic_model
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+read_extracted_parasitics abstract_$view
 write_timing_model -library_name ddm_tile_$view -cell_name ddm_tile \
   [file join $build_dir ddm_tile_$view.lib]

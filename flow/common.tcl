@@ -71,6 +71,23 @@ proc set_parasitic_model {} {
   set_routing_layers -signal Metal2-$::plan(top_layer,$level)
 }
 
+# Routed wires by the kit's OpenRCX rules, with the kit's cut resistances.
+# Extraction alone leaves the timer on pin loads, so the wires reach it
+# through a SPEF, which serves every corner.
+proc read_extracted_parasitics {stage} {
+  global build_dir
+  set tech [[ord::get_db] getTech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+  set spef [file join $build_dir $stage.spef]
+  write_spef $spef
+  read_spef $spef
+  set ::parasitics_source extracted
+}
+
 # ----------------------------------------------------------------------------
 # Stage database
 # ----------------------------------------------------------------------------

@@ -32,6 +32,5 @@ check_supplies
 
 # Extraction drops the router's patches, so the database is written first.
 write_db [stage_file 9_route]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set ::parasitics_source extracted
+read_extracted_parasitics 9_route
 report_stage 9_route

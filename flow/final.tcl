@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 9_route
+load_stage 10_eco
 set_propagated_clock [all_clocks]
 
 # Fill cells only. Decap cells added after routing can break spacing to the
@@ -17,6 +17,5 @@ check_supplies
 write_def [file join $build_dir 6_final.def]
 write_verilog [file join $build_dir 6_final.v]
 write_db [stage_file 6_final]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set ::parasitics_source extracted
+read_extracted_parasitics 6_final
 report_stage 6_final

@@ -70,6 +70,7 @@ set plan(top_layer,ddm_top) Metal5
 set plan(sram_halo_pins)    20.0
 set plan(sram_halo_other)   5.0
 set plan(power_sram_gap)    40.32
+set plan(row_gap)           1.0
 
 # Utilization bands (percent)
 # The final layout must land within two points of the 52% target. The routed
@@ -108,11 +109,21 @@ set plan(cts_root_buffer)      sg13g2_buf_8
 set plan(setup_margin)         0.25
 set plan(hold_margin)          0.08
 
+# After routing, repair reads the same extraction as sign-off, and the margin
+# covers the full reroute that follows. On the block's first routed database
+# that reroute moved the detector's worst path by 0.08 ns (top-eco-1).
+set plan(eco_setup_margin)     0.20
+set plan(eco_hold_margin)      0.05
+
 # Global-route share of each layer's tracks held back. Metal2 keeps most of
 # its tracks for pin access, which the detailed router needs most.
 set plan(grt_adjustment,ddm_tile) {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 set plan(grt_adjustment,ddm_top)  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set plan(droute_end_iter)      64
+
+# Tie cells hold at most this many loads within one square of the bin size
+set plan(tie_max_loads)     24
+set plan(tie_bin)           100.0
 
 # Fill without decap
 set plan(fill_cells)           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -11,11 +11,11 @@ proc location {inst} {
 
 # Flops in serpentine order: columns of about one band's height, south to
 # north in even columns and north to south in odd ones, west to east overall.
-proc serpentine {insts column_width} {
+proc serpentine {insts column_width {from west}} {
   set keyed {}
   foreach inst $insts {
     lassign [location $inst] x y
-    set column [expr {int($x / $column_width)}]
+    set column [expr {int(($from eq "west" ? $x : 1.0e5 - $x) / $column_width)}]
     set key [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $key $inst]
   }
@@ -26,13 +26,12 @@ proc serpentine {insts column_width} {
   return $ordered
 }
 
-# At the block both ends of a chain are at the west end, or both on the north
-# edge for chain 8, so the chain runs east through the southern half of its
-# flops and back west through the northern half.
-proc out_and_back {insts column_width} {
+# At the block both ends of a chain are at one end, so the chain runs across
+# through the southern half of its flops and back through the northern half.
+proc out_and_back {insts column_width {from west}} {
   set halves [bands $insts 2]
-  return [concat [serpentine [lindex $halves 0] $column_width] \
-                 [lreverse [serpentine [lindex $halves 1] $column_width]]]
+  return [concat [serpentine [lindex $halves 0] $column_width $from] \
+                 [lreverse [serpentine [lindex $halves 1] $column_width $from]]]
 }
 
 # Splits flops into groups of equal size from south to north.
@@ -131,9 +130,9 @@ proc port_net {name} {
 }
 
 # Drives an output port from a chain's end, dropping a tie cell that served it.
-# Synthesis can share the port's tie with other constant inputs. That net then
-# stays, and it is renamed, because a netlist would join it to the port by its
-# name and short the tie to the chain.
+# A net that the port leaves behind but that still has loads (a tie shared
+# with other constant inputs, or the last tile's scan output) is renamed,
+# because a netlist would join it to the port by its name.
 proc drive_port {name net} {
   global block
   set bterm [$block findBTerm $name]
@@ -142,7 +141,13 @@ proc drive_port {name net} {
   if {$old ne "NULL"} {
     $bterm disconnect
     if {![drop_if_idle $old] && [$old getName] eq $name} {
-      $old rename "[regsub -all {[][]} $name _]tie"
+      set suffix link
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] && [cell_kind [$iterm getInst]] eq "tie"} {
+          set suffix tie
+        }
+      }
+      $old rename "[regsub -all {[][]} $name _]$suffix"
     }
   }
   $bterm connect $net
@@ -199,8 +204,11 @@ if {$level eq "ddm_tile"} {
 }
 
 # ----------------------------------------------------------------------------
-# Block: chains 0 to 7 through its own flops and then the four tiles
+# Block: chains 0 to 7 through the four tiles and then its own flops
 # ----------------------------------------------------------------------------
+# The tiles come first, so their scan inputs keep the connections that the
+# RTL gives them, and the block's flops run out and back from the east end,
+# where the scan_out ports are.
 if {$level eq "ddm_top"} {
   set ring_flops {}
   foreach pin [all_registers -edge_triggered -clock [get_clocks ring_clk] -clock_pins] {
@@ -223,15 +231,16 @@ if {$level eq "ddm_top"} {
   set chains [expr {$plan(top_chains) - 1}]
   set groups [bands $compute_flops $chains]
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set order [with_first_stages [out_and_back [lindex $groups $chain] 200.0] $pairs]
-    set net [stitch [port_net "scan_in\[$chain\]"] $order scan_$chain]
-    incr stitched [llength $order]
+    set net [port_net "scan_in\[$chain\]"]
     foreach tile $tiles {
       take_input [$tile findITerm "scan_in\[$chain\]"] $net
       set net [driven_net [$tile findITerm "scan_out\[$chain\]"] "scan_${chain}_[$tile getName]"]
     }
+    set order [with_first_stages [out_and_back [lindex $groups $chain] 200.0 east] $pairs]
+    set net [stitch $net $order scan_$chain]
+    incr stitched [llength $order]
     drive_port "scan_out\[$chain\]" $net
-    puts $chain_report [format "chain %d  block flops %5d  then %s" $chain [llength $order] [join [lmap tile $tiles {$tile getName}] ", "]]
+    puts $chain_report [format "chain %d  %s, then block flops %5d" $chain [join [lmap tile $tiles {$tile getName}] ", "] [llength $order]]
   }
 
   set chain 8

@@ -7,9 +7,12 @@ Testbench, coverage and mutant runs (RTL)
 ==========================================
 
 The runs below are ``signoff run`` on the RTL at ``LAGS_PER_TILE`` = 12, named
-by their ``--out`` folder under build/. They were made on the RTL of commit
-af2b799, which later commits up to this record did not change, with the
-benches and cases of commit 360ee85.
+by their ``--out`` folder under build/. The v2 runs were made on the RTL of
+commit af2b799 with the benches and cases of commit 360ee85. The v3 runs were
+made on the RTL, bench and cases of commit c6f19aa, which fixed the ring
+crossing (design review, section 3) and added two top runs. On the RTL before
+that fix, ring_reset_update failed in three of six trials and status_reset
+read zeros at three of ten offsets.
 
 1 Benches
 =========
@@ -21,6 +24,7 @@ Run              Level  Result                                                Si
 ===============  =====  ====================================================  ==========
 v2-tile-final    tile   4 runs pass (arithmetic, chain, reset, sweep)         0.1 s
 v2-top-final     top    10 runs pass, despread_per_cycle 48, lags 48          14.5 s
+v3-top-3         top    12 runs pass, with ring_reset_update, status_reset    21.8 s
 ===============  =====  ====================================================  ==========
 
 The tile bench measures the first drain word 11 cycles after a dump sample at
@@ -39,6 +43,7 @@ Run                 Level  Lines            Branches
 v2-cov-top          top    96.82% (975)     93.76% (466)
 v2-cov-top-final    top    100% (1006)      99.80% (494)
 v2-cov-tile-final   tile   100%             100%
+v3-top-cm           top    100% (1006)      99.80% (494)
 ==================  =====  ===============  ===============
 
 One exclusion stands: the detector's own clamp of the power shift to 8, which
@@ -58,6 +63,7 @@ v2-mut-top          top    29 of 30    14 of 20
 v2-mut-top-after    top    29 of 30    15 of 20
 v2-mut-tile         tile   29 of 30    19 of 20
 v2-mut-tile-after   tile   30 of 30    19 of 20
+v3-top-cm           top    29 of 30    15 of 20
 ==================  =====  ==========  ============
 
 The survivors of the last runs and the reading of each are listed in the
@@ -70,7 +76,10 @@ tile ``drain_count[3]`` inverted                  equivalent: the counter still 
                                                   from 12 to 20, and nothing else reads it
 top, detector shift clamp                         equivalent: the shift is clamped before it reaches the detector
 top, ring status snapshot enable                  lets a newer, still valid status through in a zero-delay
-                                                  simulation; only a crossing check can judge it
+(``!status_request`` stuck at 1)                  simulation, which the specification allows (at most about
+                                                  1 us old); the hold itself is a crossing rule, which the
+                                                  crossings check judges only by structure, so no check
+                                                  covers it
 top, detector ``cell_index[0] == slot`` inverted  slots still alternate, the detector starts a cycle later, and
                                                   the specification leaves that timing free
 top, ``power_read`` stuck at 1                    equivalent: extra power SRAM reads whose data is never used

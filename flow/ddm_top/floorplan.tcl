@@ -113,7 +113,9 @@ foreach sram $power_srams {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows stop short of every macro. A rail that ends on a macro's edge meets
+# the SRAMs' own Metal1 there (M1.b, M1.e and a short in LVS).
+cut_rows -halo_width_x $plan(row_gap) -halo_width_y $plan(row_gap)
 
 # SRAM halos, wider on the pin side
 proc halo {inst pin_side} {

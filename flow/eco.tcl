@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : repair on extracted wires and reroute
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage 9_route
+set_propagated_clock [all_clocks]
+read_extracted_parasitics 10_eco_before
+
+set block [ord::get_db_block]
+
+# Each signal net's pins with their cells' places and masters, so that the
+# nets whose wires no longer fit are found after the repair.
+proc net_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+set before [net_pins]
+set before_places [dict create]
+foreach inst [$block getInsts] {
+  dict set before_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $plan(eco_setup_margin)
+repair_timing -hold -hold_margin $plan(eco_hold_margin)
+
+# Only new and changed cells move in legalisation.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    set key [$inst getName]
+    if {[dict exists $before_places $key] && [dict get $before_places $key] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+# The router does not take the old wires as they stand: routed again around
+# them, the block gave over 200,000 shorts and spacing markers. Once anything
+# has changed, every signal wire is removed and the whole design is routed
+# again on the kept guides.
+set changed {}
+dict for {name entries} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+  lappend changed $name
+}
+set rerouted 0
+if {[llength $changed]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [llength $changed] nets changed, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file [file join $build_dir reports 10_eco.congestion.rpt]
+
+if {[llength $changed]} {
+  set drc_report [file join $build_dir reports 10_eco.drc.rpt]
+  set_routing_layers -signal Metal2-$plan(top_layer,$level) -clock Metal2-$plan(top_layer,$level)
+  detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
+
+  set antenna_report [file join $build_dir reports 10_eco.antenna.rpt]
+  for {set round 0} {$round < 2 && [check_antennas -report_file $antenna_report]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 3
+    detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
+  }
+  check_antennas -report_file $antenna_report
+}
+check_supplies
+check_constraints
+
+write_db [stage_file 10_eco]
+read_extracted_parasitics 10_eco
+report_stage 10_eco
