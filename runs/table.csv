@@ -40,3 +40,7 @@ top-grt-1,2026-12-24,ddm_top,grt,0.283,0.000,-0.032,0,,564531,"no overflow, 20% 
 scanfix-1,2026-12-24,both,placed,,,,,,,"clones stitched after their originals in build/scanfix; scan_shift_sim 17 passed, 0 failed, 3774 of 3774 tile and 21029 of 21029 block flops on chains (before 3772 and 21010); placement figures unchanged"
 top-route-1,2026-12-24,ddm_top,final,-1.707,-20.010,-0.090,0,1650,564607,"figures from signoff-top-1; router 0 markers, 0 antennas after 14 more diodes; GDS merges SRAM and tile layouts; utilization 52.9%; clock split nets renamed apart from their buffers"
 signoff-top-1,2026-12-24,ddm_top,signoff,-1.707,-20.010,-0.090,,1650,564607,"SIGNOFF FAIL (23 passed): crossings unlisted, tie net slew 61.9 ns, 31 pins over 300 fF, recovery -0.714, setup -1.707 (48), hold -0.090 (tile drain), DRC M1.b 1130 and M1.e 520 at the I-row SRAM edge, SRAM BIST_MEN wires in lvs, u_tile0 scan_in in equiv and rtl, no record row; levels, routing, IR, power 109.1 mW, gatesim and mutants pass"
+top-eco-1,2026-12-24,ddm_top,eco,-0.056,-0.056,0.017,0,0,565882,"repair after routing on the extracted wires of top-route-1 in a scratch folder, then full reroute; 25 buffers and 16 resized for slew and capacitance, 7 resized for setup, 56 hold buffers; old tile views"
+tile-route-4,2026-12-24,ddm_tile,final,0.450,0.000,0.049,0,0,403604,"flow's own extraction now read by the timer; 10_eco added 7 hold buffers (hold margin 0.05) and rerouted the tile; utilization 52.97%"
+signoff-tile-5,2026-12-24,ddm_tile,signoff,0.204,0.000,0.052,,0,403604,"SIGNOFF PASS (27 passed), run with --record into build/signoff/ddm_tile; 20.86 mW, wire 1.045 m"
+tile-views-2,2026-12-24,ddm_tile,views,,,,,,,"views from tile-route-4 with extracted wires, one session a corner"
