@@ -65,6 +65,13 @@ proc set_repair_cells {} {
                 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 }
 
+# Slew and capacitance repair, with the level's margin below the Liberty
+# limits
+proc repair_design_margins {} {
+  global plan level
+  repair_design -slew_margin $plan(slew_margin,$level) -cap_margin $plan(cap_margin,$level)
+}
+
 proc set_parasitic_model {} {
   global platform_dir level
   source [file join $platform_dir setRC.tcl]

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # net, so its thousands of pins would keep one unbuffered wire. It is freed for
 # one repair to get a buffer tree within the fanout limit.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design_margins
 read_constraints func
 detailed_placement
 estimate_parasitics -placement
@@ -111,7 +111,7 @@ report_clock_latency > [file join $build_dir reports 7_cts.latency.rpt]
 # ----------------------------------------------------------------------------
 # Hold is repaired with a margin for the step from placement estimates to
 # extracted wires. Both corners are loaded, so the fast one binds.
-repair_design
+repair_design_margins
 repair_timing -setup -setup_margin $plan(setup_margin)
 repair_timing -hold -hold_margin $plan(hold_margin)
 detailed_placement

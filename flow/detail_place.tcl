@@ -78,7 +78,7 @@ buffer_ports -inputs -outputs
 
 # Slew, capacitance and fanout, with placement parasitics
 estimate_parasitics -placement
-repair_design
+repair_design_margins
 
 detailed_placement
 optimize_mirroring

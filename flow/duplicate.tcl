@@ -194,7 +194,7 @@ close $duplication_report
 # written from this database. Without it the reset tree that repair_design
 # builds from sg13g2_buf_1 misses recovery by about 3 ns.
 estimate_parasitics -placement
-repair_design
+repair_design_margins
 repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring

@@ -37,9 +37,28 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+repair_design_margins
 repair_timing -setup -setup_margin $plan(eco_setup_margin)
 repair_timing -hold -hold_margin $plan(eco_hold_margin)
+
+# Hold misses that repair leaves (RSZ-0064, at the tiles' drain outputs) get
+# a delay cell in front of the endpoint, up to three on one pin.
+set delay_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $plan(eco_hold_margin) -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  foreach path $ends {
+    set pin [get_property $path endpoint]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    lassign [[$db_pin getInst] getLocation] x y
+    insert_buffer -buffer_cell $plan(eco_delay_cell) -load_pins [get_full_name $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_delay_$delay_cells -net_name hold_delay_net_$delay_cells
+    incr delay_cells
+  }
+}
+puts "eco: $delay_cells hold delay cells"
 
 # Only new and changed cells move in legalisation.
 set fixed {}

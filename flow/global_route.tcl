@@ -27,7 +27,7 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion_repor
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design_margins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -103,6 +103,15 @@ set plan(cts_buffers)          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set plan(cts_sink_buffer)      sg13g2_buf_4
 set plan(cts_root_buffer)      sg13g2_buf_8
 
+# Slew and capacitance margins (percent of the Liberty limits). The block's
+# long nets around the SRAM rows met the 2.5 ns slew limit with sg13g2_buf_2
+# driving 0.48 pF, 1.3 ns of delay (top-route-2), so the block repairs to half
+# the limit.
+set plan(slew_margin,ddm_tile) 0
+set plan(cap_margin,ddm_tile)  0
+set plan(slew_margin,ddm_top)  50
+set plan(cap_margin,ddm_top)   20
+
 # Repair margins (ns), for the step from estimated to extracted wires. On the
 # first routed tile, sign-off read setup 0.23 ns worse than global route, and
 # a hold margin of 0.05 ns left 2 ps.
@@ -114,6 +123,7 @@ set plan(hold_margin)          0.08
 # that reroute moved the detector's worst path by 0.08 ns (top-eco-1).
 set plan(eco_setup_margin)     0.20
 set plan(eco_hold_margin)      0.05
+set plan(eco_delay_cell)       sg13g2_dlygate4sd3_1
 
 # Global-route share of each layer's tracks held back. Metal2 keeps most of
 # its tracks for pin access, which the detailed router needs most.

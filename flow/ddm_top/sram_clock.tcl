@@ -142,7 +142,10 @@ proc build_sram_branch {} {
 }
 
 # Delay cells ahead of the root until the branch leads the registers by
-# about sram_clock_lead at the corner where it leads least
+# about sram_clock_lead at the slow corner. The fast corner then leads by
+# less, which the SRAM inputs' hold allows (0.53 ns of slack at 0.59 ns of
+# lead, top-route-2), while 1.9 ns of lead at the slow corner took that much
+# from their setup.
 proc tune_sram_branch {report_file} {
   global sram_clock_lead sram_delay_cell
   set block [ord::get_db_block]
@@ -159,7 +162,7 @@ proc tune_sram_branch {report_file} {
     dict for {corner values} $arrivals {
       puts $report [format "%-8d %-6s %10.3f %10.3f %10.3f" $step $corner {*}$values]
     }
-    set lead [tcl::mathfunc::min {*}[lmap {corner values} $arrivals {lindex $values 2}]]
+    set lead [lindex [dict get $arrivals slow] 2]
     set excess [expr {$lead - $sram_clock_lead}]
     if {$previous ne ""} {
       set delay [expr {$previous - $lead}]
