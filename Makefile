@@ -125,6 +125,10 @@ $(TOP)/6_final.gds: GDS_LEFS += $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).
 $(TOP)/6_final.gds: GDS_FILES += $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(abspath $(TILE))/6_final.gds
 $(TOP)/6_final.gds: $(TILE)/6_final.gds
 
+# The kit's SRAM layouts hold their BITKIT edge and corner cells empty, which
+# the merge counts as missing cells unless they are named here.
+$(TOP)/6_final.gds: export GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_.*
+
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(@D)/klayout.lyt --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map \
@@ -207,13 +211,16 @@ flow-check: $(TILE)/5_gpl.odb
 	signoff run signoff/ddm_tile.toml --early $(TILE)/5_gpl.odb --out $(BUILD)/signoff-early-tile-gpl
 
 # ----------------------------------------------------------------------------
-# Placement pictures for the run records
+# Placement and routed pictures for the run records
 # ----------------------------------------------------------------------------
 runs/%_placed.png: $(BUILD)/%/placed.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/logs/layout_boxes.log scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/$*/placed.boxes -rd png=$@ -rd width=800
 
-pictures: runs/ddm_tile_placed.png runs/ddm_top_placed.png
+runs/%_routed.png: $(BUILD)/%/6_final.gds scripts/layout_routed.py
+	klayout -zz -r scripts/layout_routed.py -rd gds=$< -rd png=$@ -rd width=1200
+
+pictures: runs/ddm_tile_placed.png runs/ddm_top_placed.png runs/ddm_tile_routed.png runs/ddm_top_routed.png
 
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/signoff-early-tile $(BUILD)/signoff-early-tile-gpl $(BUILD)/signoff-early-top

@@ -18,6 +18,7 @@ TOP_SPEF_DIR  ?= $(TOP_SIGNOFF)/parasitics
 TILE_IR       ?= $(TILE_SIGNOFF)/ir
 TOP_IR        ?= $(TOP_SIGNOFF)/ir
 TILE_DEF      ?= $(TILE_SIGNOFF)/layout/final.def
+TILE_LEF      ?= $(BUILD)/ddm_tile/ddm_tile.lef
 TOP_DEF       ?= $(TOP_SIGNOFF)/layout/final.def
 
 # Final databases
@@ -62,7 +63,7 @@ own-current-density:
 	mkdir -p $(OWN_CHECKS)
 	set -o pipefail; failed=0; \
 	python3 scripts/current_density.py --ir $(TILE_IR) --def $(TILE_DEF) 2>&1 | tee $(OWN_CHECKS)/current_density_tile.log || failed=1; \
-	python3 scripts/current_density.py --ir $(TOP_IR) --def $(TOP_DEF) 2>&1 | tee $(OWN_CHECKS)/current_density_top.log || failed=1; \
+	python3 scripts/current_density.py --ir $(TOP_IR) --def $(TOP_DEF) --macro-lef $(TILE_LEF) 2>&1 | tee $(OWN_CHECKS)/current_density_top.log || failed=1; \
 	[ $$failed -eq 0 ]
 
 own-clock-slew:
@@ -94,6 +95,8 @@ own-checks-fail:
 	$(call expect_failure,current_density,python3 scripts/current_density.py --ir $(CASES)/current_density/over_limit \
 	  --def $(CASES)/current_density/grid.def,^FAIL VDD/Via4)
 	python3 scripts/current_density.py --demo-fail > $(OWN_FAIL)/current_density_cases.log
+	$(call expect_failure,current_density_macro,python3 scripts/current_density.py --ir $(TOP_IR) --def $(TOP_DEF) \
+	  --macro-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef,no supply pins)
 	$(call expect_failure,clock_slew_limit,CLOCK_SLEW_SDC_DIR=$(CASES)/own_checks_clock_slew FLAT_OUT=$(OWN_FAIL)/clock_slew_limit \
 	  FLAT_EXTRA_SDC=$(CASES)/own_checks_clock_slew/clock_path_limit.sdc $(OWN_STA) scripts/clock_slew.tcl,^FAIL slew/func/slow)
 

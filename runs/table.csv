@@ -44,3 +44,11 @@ top-eco-1,2026-12-24,ddm_top,eco,-0.056,-0.056,0.017,0,0,565882,"repair after ro
 tile-route-4,2026-12-24,ddm_tile,final,0.450,0.000,0.049,0,0,403604,"flow's own extraction now read by the timer; 10_eco added 7 hold buffers (hold margin 0.05) and rerouted the tile; utilization 52.97%"
 signoff-tile-5,2026-12-24,ddm_tile,signoff,0.204,0.000,0.052,,0,403604,"SIGNOFF PASS (27 passed), run with --record into build/signoff/ddm_tile; 20.86 mW, wire 1.045 m"
 tile-views-2,2026-12-24,ddm_tile,views,,,,,,,"views from tile-route-4 with extracted wires, one session a corner"
+top-route-2,2026-12-24,ddm_top,route,-1.102,,-0.123,0,0,,"views with the tile's wires; SRAM branch led by 1.93 ns slow and 0.60 fast; 15 SRAM read enables missed setup; its repair stage reached -0.457 and was lost when eco.tcl was edited during the run"
+top-route-3,2026-12-24,ddm_top,final,0.218,0.000,0.044,0,0,581546,"SRAM branch tuned at the slow corner (lead 1.28 slow, 0.32 fast), repair to half the slew limit; repair after routing 16 buffers, 38 resized, 10 hold buffers; utilization 53.47%; flow's own extraction"
+signoff-top-2,2026-12-24,ddm_top,signoff,-0.355,-0.555,0.020,,0,581546,"SIGNOFF FAIL on top-route-3: setup -0.355 on 3 endpoints (u_slice2 sum_q), one SRAM output 66.2 fF over its 64 fF, clock slew 167 ps at typical on 6 register pins; DRC, LVS, equiv, rtl, crossings, IR (with 109.6 mW), recovery, hold and slew pass; the rest failed only on pending rows with nothing under them"
+top-eco-2,2026-12-24,ddm_top,eco,-1.186,,0.041,0,0,,"repair on top-route-3 with wire capacitance scaled as sign-off scales it and clock leaf buffers; estimate +0.292, after full reroute -1.186 (sample_taken to steering); not taken"
+top-eco-3,2026-12-24,ddm_top,eco,-0.866,,0.046,0,0,,"as top-eco-2 with placement estimates for new nets and tile views on scaled wires; estimate +0.232, after full reroute -0.866 (slice 2); not taken, flow changes withdrawn"
+own-checks-2,2026-12-24,both,own,-0.355,,-0.292,,,,"make own-checks on signoff-tile-5 and signoff-top-2: flat timing fails (setup -0.355, hold -0.292 slow, -0.195 fast at the tile drain outputs), insertion 4.054 ns slow, utilization 53.0% and 53.5%, current density at most 23.2% with the tile straps read from its LEF"
+scan-shift-2,2026-12-24,both,sim,,,,,,,"scan_shift_sim.sh on the final tile and block databases: 17 passed, 0 failed"
+four-state-2,2026-12-24,top,sim,,,,,,,"four_state_sim.sh: 6 passed, 0 failed"

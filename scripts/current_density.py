@@ -146,6 +146,50 @@ def read_grid(path, nets, layers):
     return wires, points
 
 
+def add_macro_pins(def_path, lef_paths, wires, nets):
+    """Supply pin shapes of placed macros, as wires of the net of their name.
+
+    A macro's straps carry the grid's current inside its outline, and the DEF
+    holds only the instance, so the shapes come from the macro's LEF.
+    """
+    pins = {}
+    for path in lef_paths:
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            raise CannotRun(f"no macro LEF: {error}")
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", macro.group(2), re.M | re.S):
+                if pin.group(1) not in nets:
+                    continue
+                layer = None
+                for line in pin.group(2).splitlines():
+                    words = line.replace(";", " ").split()
+                    if words[:1] == ["LAYER"]:
+                        layer = words[1]
+                    elif words[:1] == ["RECT"] and layer:
+                        pins.setdefault(macro.group(1), []).append((pin.group(1), layer, *map(float, words[1:5])))
+    if not pins:
+        raise CannotRun(f"no supply pins in {', '.join(map(str, lef_paths))}")
+    text = Path(def_path).read_text()
+    scale = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+    placed = 0
+    for tokens in def_statements(text, "COMPONENTS"):
+        if len(tokens) < 3 or tokens[2] not in pins:
+            continue
+        where = tokens.index("(")
+        x, y, orient = float(tokens[where + 1]) / scale, float(tokens[where + 2]) / scale, tokens[where + 4]
+        if orient != "N":
+            raise CannotRun(f"macro {tokens[1]} is placed {orient}; only N is read")
+        for net, layer, x0, y0, x1, y1 in pins[tokens[2]]:
+            box = (x + x0, y + y0, x + x1, y + y1)
+            wires[net][layer].append(box + (min(x1 - x0, y1 - y0),))
+        placed += 1
+    if not placed:
+        raise CannotRun(f"no instance of {', '.join(pins)} in {def_path}")
+    return placed
+
+
 def segment_box(start, end, width):
     half = width / 2
     return (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
@@ -239,7 +283,7 @@ def check_net(net, path, wires, points, layers):
     return worst, off_grid
 
 
-def run(ir_dir, def_path, lef_path):
+def run(ir_dir, def_path, lef_path, macro_lefs=()):
     passed = failed = 0
     try:
         layers = read_lef(lef_path)
@@ -248,6 +292,9 @@ def run(ir_dir, def_path, lef_path):
             raise CannotRun(f"no *.current.csv in {ir_dir}")
         nets = [path.name[:-len(".current.csv")] for path in files]
         wires, points = read_grid(def_path, nets, layers)
+        if macro_lefs:
+            placed = add_macro_pins(def_path, macro_lefs, wires, nets)
+            print(f"NOTE supply pins of {placed} macros read from their LEF")
         for net, path in zip(nets, files):
             if not wires[net]:
                 raise CannotRun(f"no special wires of {net} in {def_path}")
@@ -272,6 +319,8 @@ def main():
     parser.add_argument("--ir", help="the sign-off run's ir folder")
     parser.add_argument("--def", dest="def_path", help="the DEF that was analysed (OUT/layout/final.def)")
     parser.add_argument("--lef", default=f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="LEF of a placed macro whose supply pins carry the grid (repeatable)")
     parser.add_argument("--demo-fail", action="store_true",
                         help="run the failure cases, and pass only if every one fails")
     arguments = parser.parse_args()
@@ -289,7 +338,7 @@ def main():
 
     if not arguments.ir or not arguments.def_path:
         parser.error("--ir and --def are needed")
-    return 0 if run(arguments.ir, arguments.def_path, arguments.lef) else 1
+    return 0 if run(arguments.ir, arguments.def_path, arguments.lef, arguments.macro_lef) else 1
 
 
 if __name__ == "__main__":

@@ -14,65 +14,73 @@ design review are in doc/.
 
 ## Status
 
-The figures below come from the flow of commit afbb256 for the tile (its
-sign-off runs signoff-tile-3 and signoff-tile-4) and of commit c3a0f5f for the
-block (top-place-7 to signoff-top-1, on the views of that signed-off tile) and the bench, coverage and mutant runs recorded in the run
-record on testbench, coverage and mutant runs, on the same RTL apart from the
-code generator's constant function (runs cg-top-bench and cg-top-mut).
-
-The table lists the specification's targets against measured results. Each
-figure names the run that gave it (runs/table.csv and the records in runs/).
+RTL freeze: commit c6f19aa (specification, section 1.2). The figures below
+come from the flow of commit 7129a74 for both levels: the tile's sign-off
+run signoff-tile-5 and the block's runs top-route-3 to signoff-top-2 (records
+in runs/). Each figure names its run (runs/table.csv).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 17,465 cells) | tile-place-3, tile-place-5 |
-| Lags (bench_lags) | 48 to 80 | 48 | sign-off bench v2-top-final |
-| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | sign-off bench v2-top-final |
-| Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | sign-off bench v2-top-final |
-| Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | sign-off bench v2-tile-final |
-| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS | signoff-tile-4 |
-| Setup and hold at 8.1459 ns, tile, every mode and corner | slack not negative | setup +0.176 ns, hold +0.041 ns | signoff-tile-4 |
-| Block sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass, every miss in signoff/pending | signoff-top-1 |
-| Setup at 8.1459 ns, slow corner, block | slack not negative | -1.707 ns on 48 detector endpoints, recovery -0.714 ns | signoff-top-1 |
-| Hold, block | slack not negative | -0.090 ns slow, -0.078 ns fast, tile drain outputs to the slices | signoff-top-1 |
-| Utilization, tile | 52% | 52.9% | signoff-tile-4 |
-| Utilization, block | 52% | 52.9% routed | top-route-1 |
-| Channels between tiles | 25 um or less | 20.16 um | top-route-1 |
-| Tile clock insertion | about 2 ns | 1.93 ns mean at the slow corner | signoff-tile-4 |
-| Clock insertion at the sample ports | 5.1 ns or less | not measured yet | |
-| Static IR drop, tile | 2.0% | 0.05% at 20.9 mW | signoff-tile-4 |
-| Static IR drop, block | 1.0% | 0.13% at 109.1 mW | signoff-top-1 |
-| Placed cells, both levels | about 83,000 | 83,262 (four tiles and the block's own) | signoff-top-1 |
-| Coverage, lines and branches | 90% | top 100% and 99.8%, tile 100% and 100% | v2-cov-top-final, v2-cov-tile-final |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | v2-mut-top-after, v2-mut-tile-after |
+| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-2 |
+| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-2 |
+| Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | v3-top-3 |
+| Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | v2-tile-final |
+| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS | signoff-tile-5 |
+| Setup and hold, tile, every mode and corner | slack not negative | setup +0.204 ns, hold +0.052 ns | signoff-tile-5 |
+| Block sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, equivalence, crossings, antenna and IR drop; three misses, each in signoff/pending | signoff-top-2 |
+| Setup and hold, block | slack not negative | setup -0.355 ns on 3 slice 2 endpoints, hold +0.020 ns | signoff-top-2 |
+| Utilization, tile | 52% (band 50 to 54%) | 53.0% | own-checks |
+| Utilization, block | 52% (band 50 to 54%) | 53.5% | own-checks |
+| Channels between tiles | 25 um or less | 20.16 um | own-checks |
+| Clock insertion at the sample ports | 5.1 ns or less | 4.054 ns slow, 1.683 ns fast | own-checks |
+| Static IR drop, tile | 2.0% | 0.05% at 20.9 mW | signoff-tile-5 |
+| Static IR drop, block | 1.0% | 0.14% at 109.6 mW | signoff-top-2 |
+| Placed cells, both levels | about 83,000 | 83,288 (four tiles and the block's own, without buffers) | signoff-top-2 |
+| Coverage, lines and branches | 90% | top 100% and 99.8%, tile 100% and 100% | v3-top-cm, v2-cov-tile-final |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | v3-top-cm, signoff-tile-5 |
+| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-2 |
+| Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-2 |
 
-Closed: the specification, the bit-exact model, the RTL of both levels, both
-testbenches passing on the RTL with mutants and coverage, the constraints by
-mode and level, the flow through placement at both levels, and the tile from
-placement to GDS, which passes `signoff run` whole (SIGNOFF PASS,
-signoff-tile-4).
+Closed: the specification, the bit-exact model, the RTL of both levels
+(frozen), both testbenches with coverage and mutants, which CI now runs, the
+constraints by mode and level, the tile to GDS with SIGNOFF PASS
+(signoff-tile-5), the block to GDS with DRC, LVS, equivalence, crossings and
+IR drop passing, the scan shift and four-state simulations, and the
+project's own checks run by `make signoff`.
 
-Open:
+Open, each with its figure in signoff/pending:
 
-- The block fails sign-off (signoff-top-1). Its misses, each in
-  signoff/pending with its figure: setup on an unbuffered detector net,
-  reset recovery, hold at the tile drain inputs, a tie cell with 2,301
-  loads, capacitance on 31 pins, Metal1 spacing where the spine row's rail
-  meets the I-row SRAMs, the BIST tie wire at six SRAMs in LVS, the tile
-  scan inputs in equivalence, unlisted crossings, and no recorded figures.
-- Register clones now join the scan chain after their originals (scanfix-1,
-  scan shift 17 passed, 0 failed). That changes the duplication stage, so
-  both levels are placed again by the next `make`, and the tile needs a new
-  sign-off run on the current flow.
-- The project's own checks (flat timing, clock insertion at the sample
-  ports, current density, clock slew) have not yet run on a final layout of
-  both levels; utilization has (tile 51.9%).
+- Block setup misses by 0.355 ns on 3 endpoints in slice 2 (signoff-top-2).
+  The flow's repair after routing reads nominal wire capacitance, while
+  sign-off takes 12% more at the slow corner. Two repair rounds on scaled
+  wires mended their estimate but lost more in the full reroute (-1.19 and
+  -0.87 ns, top-eco-2 and top-eco-3), so they were withdrawn (run record
+  top-route-2, section 5).
+- One SRAM output (``u_sram_i1`` ``B_DOUT[2]``) drives 66.2 fF against its
+  64 fF limit, from the same 12%.
+- Clock slew at the typical corner is 167 ps against 150 ps on 6 register
+  clock pins of the steering unit's frozen registers.
+- Flat timing across the hierarchy reads hold -0.292 ns (slow) and -0.195 ns
+  (fast) at the tile drain outputs, where the block's sign-off through the
+  tile's views reads at least +0.020 ns. The cause is not settled (the flat
+  run has no parasitics on 256 boundary drivers).
+- runs/signoff.csv has no block row yet, since no whole block run passes.
+- The tile's flow and timing views read nominal wires. The tile passes
+  sign-off with them (signoff-tile-5), but its fast view is about 14 ps
+  late against scaled wires.
+- The SRAM clock branch leads the registers by 1.28 ns at the slow corner
+  and 0.32 ns at the fast one (top-route-3).
+- The block's grid has no Metal5 straps over its own cells (specification,
+  section 6).
 - Six top control mutants survive, with the readings in the run record on
-  testbench, coverage and mutant runs.
-- The block's grid has no Metal5 straps over its own cells (see the
-  specification, section 6), and the SRAM branch leads the registers by
-  1.52 ns at the slow corner and 0.41 ns at the fast one.
-- RTL freeze is not declared.
+  testbench, coverage and mutant runs. The status snapshot's hold through a
+  handshake is judged by no check.
+- The clock slew script has nothing to judge, because the SDC sets no
+  clock-path slew limit. Sign-off's own clock slew check stands.
+- make decides by file dates. After the ring fix (top-only RTL) and flow
+  edits that do not change the tile's result, the tile's stage files were
+  touched in order rather than rebuilt.
 
 The design is not signed off: the tile is, the block is not. Only `signoff
 run` giving SIGNOFF PASS at both levels signs it off.
@@ -83,7 +91,10 @@ run` giving SIGNOFF PASS at both levels signs it off.
 | --- | --- |
 | `make test` | the landing checks: model self-checks, lock, design, bench, coverage and mutants of both levels, the tile flow through global placement with the floorplan check and its failing case, early sign-off of both levels |
 | `make tile-place`, `make top-place` | synthesis, floorplan, scan, power grid, placement and register duplication of each level |
-| `make tile-views` | the tile's LEF and its slow, typical and fast Liberty from the placed tile |
+| `make tile-final`, `make top-final` | each level to its final database and GDS (clock tree, global route, detailed route, repair after routing, fill) |
+| `make tile-views` | the tile's LEF and its slow, typical and fast Liberty from the routed tile, one session a view |
+| `make signoff` | both levels to GDS, `signoff run` on each level, the project's own checks, the scan shift and four-state simulations |
+| `make pictures` | placed and routed layout pictures in runs/ |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan check on a placed level |
 | `python3 model/gen_tile_cases.py`, `python3 model/gen_top_cases.py` | regenerate the testbench cases in tests/cases from the model |
 
