@@ -77,6 +77,8 @@ own-clock-slew:
 OWN_FAIL := $(OWN_CHECKS)/fail
 CASES    := tests/cases
 
+COMMA := ,
+
 define expect_failure
 	if $(2) > $(OWN_FAIL)/$(1).log 2>&1; then echo "$(1): a bad input passed"; exit 1; fi
 	grep -q "$(3)" $(OWN_FAIL)/$(1).log
@@ -87,6 +89,14 @@ own-checks-fail:
 	mkdir -p $(OWN_FAIL)
 	$(call expect_failure,flat_setup_miss,FLAT_OUT=$(OWN_FAIL)/flat_setup_miss \
 	  FLAT_EXTRA_SDC=$(CASES)/own_checks_flat_timing/setup_miss.sdc $(OWN_STA) scripts/flat_timing.tcl,^FAIL setup/shift/slow)
+	$(call expect_failure,flat_tile_spef_swapped,FLAT_OUT=$(OWN_FAIL)/flat_tile_spef_swapped TILE_SPEF_DIR=$(TOP_SPEF_DIR) \
+	  $(OWN_STA) scripts/flat_timing.tcl,is of design ddm_top$(COMMA) not ddm_tile)
+	mkdir -p $(OWN_FAIL)/spef_missing_net
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  awk '/^\*D_NET /{skip = (++nets == 1)} !skip' $(TOP_SPEF_DIR)/$$corner.spef > $(OWN_FAIL)/spef_missing_net/$$corner.spef; \
+	done
+	$(call expect_failure,flat_missing_net,FLAT_OUT=$(OWN_FAIL)/flat_missing_net TOP_SPEF_DIR=$(OWN_FAIL)/spef_missing_net \
+	  $(OWN_STA) scripts/flat_timing.tcl,^FAIL annotation/func/slow)
 	$(call expect_failure,flat_no_netlist,FLAT_OUT=$(OWN_FAIL)/flat_no_netlist TOP_NETLIST=$(OWN_FAIL)/missing.v \
 	  $(OWN_STA) scripts/flat_timing.tcl,no top netlist)
 	$(call expect_failure,insertion_source_latency,FLAT_OUT=$(OWN_FAIL)/insertion_source_latency \

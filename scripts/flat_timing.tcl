@@ -50,16 +50,30 @@ proc load_flat {mode corner} {
     if {[get_cells -quiet $tile] eq ""} { error "no instance $tile in the top netlist" }
   }
 
-  # Parasitics, extracted at max RC for slow and min RC for fast
+  # Parasitics of the sign-off runs, each corner's capacitance scaled as
+  # sign-off scales it. Read apart, the tile's and the block's SPEF leave
+  # every net across a tile's edge without wires, so they are stitched into
+  # one SPEF first (scripts/stitch_spef.py).
   if {[setting FLAT_NO_SPEF 0]} {
     puts "NOTE no parasitics read (FLAT_NO_SPEF)"
   } else {
     set spef_name $stdcell_corner($corner).spef
     set tile_spef [need_file [file join [setting TILE_SPEF_DIR] $spef_name] "tile SPEF"]
+    set top_spef [need_file [file join [setting TOP_SPEF_DIR] $spef_name] "top SPEF"]
+    set out_dir [setting FLAT_OUT [file join [setting BUILD build] own-checks flat]]
+    file mkdir $out_dir
+    set stitched [file join $out_dir flat_[setting FLAT_MODE]_$spef_name]
+    set instances {}
     foreach tile $tiles {
-      read_spef -path $tile $tile_spef
+      lappend instances --inst $tile
     }
-    read_spef [need_file [file join [setting TOP_SPEF_DIR] $spef_name] "top SPEF"]
+    if {[catch {exec python3 [file join $project_dir scripts stitch_spef.py] --top $top_spef --tile $tile_spef \
+                  {*}$instances --out $stitched} said]} {
+      error "no stitched SPEF: $said"
+    }
+    puts $said
+    read_spef $stitched
+    file delete $stitched
   }
 
   # Constraints with the tree built
@@ -136,11 +150,34 @@ run_session {
   load_flat $mode $corner
   if {![setting FLAT_NO_SPEF 0]} {
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     puts $annotation
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] && $unannotated > 0} {
-      puts "NOTE $mode/$corner $unannotated drivers have no parasitics"
+    # A driver without parasitics counts where it has a load: open tile
+    # outputs and the SRAMs' unused read ports drive nothing.
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+      puts "FAIL annotation/$mode/$corner no parasitic annotation report"
+    } else {
+      set loaded {}
+      foreach line [lrange [split $annotation "\n"] 1 $unannotated] {
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          puts "FAIL annotation/$mode/$corner unannotated driver $name not found"
+          continue
+        }
+        set fanout [get_fanout -from $pin -flat -pin_levels 1]
+        if {[llength [lsearch -all -inline -not -exact [lmap p $fanout {get_full_name $p}] [get_full_name $pin]]]} {
+          lappend loaded $name
+        }
+      }
+      if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+        puts "FAIL annotation/$mode/$corner drivers with part of their parasitics: [expr {[info exists partial] ? $partial : {no count}}]"
+      }
+      puts "NOTE $mode/$corner $unannotated drivers without parasitics, [llength $loaded] of them with loads"
+      if {[llength $loaded]} {
+        puts "FAIL annotation/$mode/$corner [llength $loaded] loaded drivers have no parasitics, first [lindex $loaded 0]"
+      }
     }
   }
   report_checks -path_delay max -digits 3
