@@ -47,6 +47,7 @@ proc read_physical_views {} {
 proc read_timing_views {{corners {slow fast}}} {
   global platform_dir sram_dir srams level tile_dir corner_suffix cell_corner_suffix
   define_corners {*}$corners
+  set ::timing_corners $corners
   foreach corner $corners {
     read_liberty -corner $corner [file join $platform_dir lib sg13g2_stdcell_$cell_corner_suffix($corner).lib]
     if {$level eq "ddm_top"} {
@@ -69,29 +70,72 @@ proc set_repair_cells {} {
 # limits
 proc repair_design_margins {} {
   global plan level
-  repair_design -slew_margin $plan(slew_margin,$level) -cap_margin $plan(cap_margin,$level)
+  set wire {}
+  if {$plan(max_wire_length,$level) ne ""} {
+    set wire [list -max_wire_length $plan(max_wire_length,$level)]
+  }
+  repair_design -slew_margin $plan(slew_margin,$level) -cap_margin $plan(cap_margin,$level) {*}$wire
 }
 
+# Wire estimates from the platform's layer values, with each corner's
+# capacitance scaled as sign-off scales its extraction (plan rc_scale). The
+# values are read from the platform's own file, which sets them for every
+# corner alike.
 proc set_parasitic_model {} {
-  global platform_dir level
-  source [file join $platform_dir setRC.tcl]
-  set_routing_layers -signal Metal2-$::plan(top_layer,$level)
+  global platform_dir level plan
+  set rc_file [file join $platform_dir setRC.tcl]
+  source $rc_file
+  set_routing_layers -signal Metal2-$plan(top_layer,$level)
+  set handle [open $rc_file]
+  set text [read $handle]
+  close $handle
+  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$} $text]
+  set wires [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)\s*$} $text]
+  if {[llength $layers] < 4 * 5 || [llength $wires] != 4 * 2} {
+    error "set_parasitic_model: layer and wire values not found in $rc_file"
+  }
+  foreach corner $::timing_corners {
+    set factor [rc_scale $corner]
+    foreach {line layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {line kind resistance capacitance} $wires {
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+  }
+}
+
+proc rc_scale {corner} {
+  if {[dict exists $::plan(rc_scale) $corner]} {
+    return [dict get $::plan(rc_scale) $corner]
+  }
+  error "no rc_scale for corner $corner"
 }
 
 # Routed wires by the kit's OpenRCX rules, with the kit's cut resistances.
 # Extraction alone leaves the timer on pin loads, so the wires reach it
-# through a SPEF, which serves every corner.
+# through a SPEF for each corner, its capacitance scaled as sign-off scales
+# it (plan rc_scale); resistance stays nominal.
 proc read_extracted_parasitics {stage} {
   global build_dir
   set tech [[ord::get_db] getTech]
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [$tech findLayer $layer] setResistance $ohms
   }
+  # adjust_rc takes factors against the extraction, and keeps the last ones
+  # through a later extraction in the same session, so they are set back to
+  # 1 first.
   define_process_corner -ext_model_index 0 X
+  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
   extract_parasitics -ext_model_file [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
-  set spef [file join $build_dir $stage.spef]
-  write_spef $spef
-  read_spef $spef
+  foreach corner $::timing_corners {
+    set factor [rc_scale $corner]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    set spef [file join $build_dir ${stage}_$corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
   set ::parasitics_source extracted
 }
 

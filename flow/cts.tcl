@@ -107,6 +107,46 @@ estimate_parasitics -placement
 report_clock_latency > [file join $build_dir reports 7_cts.latency.rpt]
 
 # ----------------------------------------------------------------------------
+# Clock leaves with long wires
+# ----------------------------------------------------------------------------
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner. Two leaves of the steering unit's frozen registers, each behind one
+# sg13g2_buf_8 over a long wire, reached 167 ps (signoff-top-2). A leaf whose
+# registers see more than plan(cts_leaf_slew) at the slow corner gets a
+# sg13g2_buf_8 of its own at their centre.
+set leaf_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  if {$plan(cts_leaf_slew,$level) eq ""} break
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [cell_kind [$iterm getInst]] ni {scan_flop flop}} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend sinks $name
+    set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+  }
+  if {![llength $sinks] || $worst <= $plan(cts_leaf_slew,$level)} continue
+  set sum_x 0
+  set sum_y 0
+  foreach name $sinks {
+    lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]
+  puts [format "cts: leaf %s, %d registers, slew %.3f ns, buffered" [$net getName] [llength $sinks] $worst]
+  insert_buffer -buffer_cell $plan(cts_root_buffer) -load_pins $sinks -location [list $x $y] \
+    -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_net_$leaf_buffers
+  [[sta::sta_to_db_pin [get_pins [lindex $sinks 0]]] getNet] setSigType CLOCK
+  incr leaf_buffers
+}
+puts "cts: $leaf_buffers clock leaves buffered"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Hold is repaired with a margin for the step from placement estimates to

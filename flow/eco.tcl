@@ -98,6 +98,17 @@ if {[llength $changed]} {
   }
 }
 puts "eco: [llength $changed] nets changed, $rerouted wires removed"
+
+# Extraction drops the router's minimum-area patches from the database in
+# memory (sign-off's routing and drc checks then found 9,084 Metal2 areas
+# short in signoff-tile-6). With nothing changed, the routed database stands
+# as it was written.
+if {![llength $changed]} {
+  file copy -force [stage_file 9_route] [stage_file 10_eco]
+  puts "eco: nothing changed, [file tail [stage_file 9_route]] kept as it was"
+  report_stage 10_eco
+  exit
+}
 global_route -end_incremental -congestion_report_file [file join $build_dir reports 10_eco.congestion.rpt]
 
 if {[llength $changed]} {

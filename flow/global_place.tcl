@@ -5,7 +5,11 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 4_pdn
 
-global_placement -density $plan(place_density,$level) -routability_driven
+set timing_driven {}
+if {$plan(place_timing_driven,$level)} {
+  set timing_driven -timing_driven
+}
+global_placement -density $plan(place_density,$level) -routability_driven {*}$timing_driven
 
 source [file join $project_dir flow scan_stitch.tcl]
 

@@ -26,7 +26,10 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion_repor
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+# No wire-length limit here: after 263 buffers for long wires, the
+# incremental global route that follows did not finish (top-route-4z).
 estimate_parasitics -global_routing
+set plan(max_wire_length,$level) {}
 repair_design_margins
 global_route -start_incremental
 detailed_placement

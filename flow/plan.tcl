@@ -86,6 +86,13 @@ set plan(utilization_placed,ddm_top)  {49.5 51.5}
 # Density of the placement and the highest allowed in the logic band
 set plan(place_density,ddm_tile) 0.60
 set plan(place_density,ddm_top)  0.55
+# Timing-driven global placement, off at both levels. In the block it took
+# setup after placement from +0.08 to +0.74 ns, but global routing then ended
+# with 77 overflows between the SRAM rows, and with more tracks given to
+# Metal3 and Metal5 the incremental global route after repair ran over 30
+# minutes in maze routing without finishing (top-route-4z, top-route-4).
+set plan(place_timing_driven,ddm_tile) 0
+set plan(place_timing_driven,ddm_top)  0
 set plan(band_density_max)  0.60
 
 # ----------------------------------------------------------------------------
@@ -102,6 +109,15 @@ set plan(cts_buffer_distance)  150
 set plan(cts_buffers)          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set plan(cts_sink_buffer)      sg13g2_buf_4
 set plan(cts_root_buffer)      sg13g2_buf_8
+# Register clock slew (ns, slow corner, placement estimates) above which a
+# leaf of the block gets a buffer at its registers' centre. The block's
+# steering leaves read 0.37 and 0.41 ns there and 167 ps at the typical
+# corner in sign-off (limit 150 ps); its other leaves read at most 0.17 ns
+# there and passed. The tile passed with its tree as built; at 0.14 ns its
+# nine buffered leaves broke the port skew (0.353 ns, at most 0.3) and clock
+# slew (183 ps) in signoff-tile-6, so the tile has none.
+set plan(cts_leaf_slew,ddm_tile) {}
+set plan(cts_leaf_slew,ddm_top)  0.20
 
 # Slew and capacitance margins (percent of the Liberty limits). The block's
 # long nets around the SRAM rows met the 2.5 ns slew limit with sg13g2_buf_2
@@ -111,6 +127,22 @@ set plan(slew_margin,ddm_tile) 0
 set plan(cap_margin,ddm_tile)  0
 set plan(slew_margin,ddm_top)  50
 set plan(cap_margin,ddm_top)   20
+
+# Longest wire (um) that repair leaves without a buffer, none at both levels.
+# A detector net that global routing estimated at 0.106 pF came out of
+# detailed routing at 0.186 pF behind an sg13g2_a22oi_1 (top-route-4x); a
+# limit of 300 um raised the block's utilization after the tree from 53.3% to
+# 54.3% (top-route-4y), over the plan's band, and at 500 um the incremental
+# global route after its 263 buffers did not finish (top-route-4z).
+set plan(max_wire_length,ddm_tile) {}
+set plan(max_wire_length,ddm_top)  {}
+
+# Wire capacitance by corner, as a factor on the nominal extraction rules and
+# the platform's layer values. Sign-off extracts with the nominal rules and
+# writes the slow corner's SPEF with its capacitance unit at 1.12 pF and the
+# fast one's at 0.88 pF, resistance unchanged. With nominal wires the block's
+# repair read +0.218 ns where sign-off read -0.355 ns (signoff-top-2).
+set plan(rc_scale)             {slow 1.12 typ 1.0 fast 0.88}
 
 # Repair margins (ns), for the step from estimated to extracted wires. On the
 # first routed tile, sign-off read setup 0.23 ns worse than global route, and

@@ -52,3 +52,15 @@ top-eco-3,2026-12-24,ddm_top,eco,-0.866,,0.046,0,0,,"as top-eco-2 with placement
 own-checks-2,2026-12-24,both,own,-0.355,,-0.292,,,,"make own-checks on signoff-tile-5 and signoff-top-2: flat timing fails (setup -0.355, hold -0.292 slow, -0.195 fast at the tile drain outputs), insertion 4.054 ns slow, utilization 53.0% and 53.5%, current density at most 23.2% with the tile straps read from its LEF"
 scan-shift-2,2026-12-24,both,sim,,,,,,,"scan_shift_sim.sh on the final tile and block databases: 17 passed, 0 failed"
 four-state-2,2026-12-24,top,sim,,,,,,,"four_state_sim.sh: 6 passed, 0 failed"
+own-checks-3,2026-12-24,both,own,-0.355,,0.013,,,,"flat timing on signoff-tile-5 and signoff-top-2 with one stitched SPEF: setup -0.355, hold +0.113 slow and +0.013 fast; 292 drivers without parasitics, none with a load"
+eco-inc-1,2026-12-24,ddm_top,eco,,,,,,,"repair on top-route-3 with scaled wires, wires removed on the 440 changed nets only; detailed_route stopped at DRT-1010 (non-orthogonal wire) on nets not touched"
+tile-route-5,2026-12-24,ddm_tile,final,0.448,,0.051,0,,409545,"scaled wires, leaf buffers at 0.14 ns (9 leaves); repair stage changed nothing but its report read -0.358 (adjust_rc factors kept through a second extraction); utilization 53.75%"
+tile-route-6,2026-12-24,ddm_tile,final,0.448,,0.051,0,,409545,"tile-route-5 routed again with adjust_rc fixed; repair stage changed nothing and wrote the database after an extraction, which dropped the minimum-area patches"
+signoff-tile-6,2026-12-24,ddm_tile,signoff,0.484,,0.051,,16665,409545,"SIGNOFF FAIL (24 passed): Metal2 minimum area 9084 (routing) and M2.d 15424, M3.d 1241 (drc); port skew 0.353 ns and clock slew 183 ps from the leaf buffers"
+tile-route-7,2026-12-24,ddm_tile,final,0.442,,0.051,0,0,408229,"from the tree on, no leaf buffers in the tile; repair stage 2 fanout buffers and 2 hold buffers, full reroute; utilization 53.57%"
+signoff-tile-7,2026-12-24,ddm_tile,signoff,0.473,0.000,0.047,,0,408229,"SIGNOFF PASS (27 passed), run with --record; 20.9 mW, IR 0.05%, clock slew 114 ps, port skew 0.257 ns"
+top-route-4x,2026-12-24,ddm_top,eco,-0.373,,0.036,0,,,"scratch, views of tile-route-6; scaled wires, 32 leaf buffers; global route -0.005, detailed route -1.306 (u_detector collected_q[19], a22oi_1 on 0.186 pF), after repair -0.373"
+top-route-4y,2026-12-24,ddm_top,cts,,,,,,,"scratch; wires over 300 um buffered: utilization 54.34% after the tree, over the band; stopped"
+top-route-4z,2026-12-24,ddm_top,grt,,,,,,,"scratch; timing-driven placement (placed +0.737) and wires over 500 um buffered; incremental global route after 263 buffers gave no output for 30 minutes; stopped"
+top-route-4,2026-12-24,ddm_top,grt,,,,77,,,"as 4z on tile-route-7's views: GRT-0116 with 77 overflows; with Metal3 0.40 and Metal5 0.10 no overflow but the incremental route after repair ran 34 minutes in maze routing; stopped"
+top-route-5,2026-12-24,ddm_top,route,-1.746,,-0.124,0,,,"committed flow, views of tile-route-7: detailed route -1.746 (tile0 to tile1 steering through a hold cell placed above the channel); repair stage stopped at GRT-0232 after 146 hold buffers; no routed database"
