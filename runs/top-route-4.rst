@@ -90,6 +90,10 @@ setup +0.473 ns, hold +0.047 ns, 53.57%, 20.9 mW, IR drop 0.05%, clock slew
 114 ps, port skew 0.257 ns. Its repair stage added 2 buffers for fanout and
 2 hold buffers, and the full reroute that followed wrote the patches again.
 
+The routed tile of tile-route-7 (GDS, all layers):
+
+.. image:: ddm_tile_routed.png
+
 4. Block passes on scaled wires
 -------------------------------
 
