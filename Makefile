@@ -143,7 +143,8 @@ tile-signoff: $(TILE)/6_final.odb $(TILE)/6_final.gds
 
 # The block places the tile by its abstract and its timing views.
 $(TOP)/2_floorplan.odb: $(TILE)/ddm_tile.lef $(TILE)/ddm_tile_slow.lib $(TILE)/ddm_tile_fast.lib $(TILE)/ddm_tile_typ.lib
-$(TOP)/7_cts.odb: flow/ddm_top/sram_clock.tcl
+$(TOP)/7_cts.odb: flow/ddm_top/sram_clock.tcl flow/ddm_top/tile_clock.tcl \
+                 $(TILE)/ddm_tile_slow.insertion $(TILE)/ddm_tile_fast.insertion
 $(TOP)/8_grt.odb: flow/ddm_top/tile_antennas.tcl
 
 # ----------------------------------------------------------------------------
@@ -158,6 +159,10 @@ $(TILE)/ddm_tile.lef: $(TILE)/6_final.odb flow/abstract.tcl $(COMMON)
 $(TILE)/ddm_tile_%.lib: $(TILE)/6_final.odb flow/abstract.tcl $(COMMON) constraints/ddm_tile_func.sdc
 	mkdir -p $(@D)/logs
 	LEVEL=ddm_tile VIEW=$* $(OPENROAD) -log $(@D)/logs/abstract_$*.log flow/abstract.tcl
+
+# Each view's session also writes the tile's insertion delay at its corner.
+$(TILE)/ddm_tile_%.insertion: $(TILE)/ddm_tile_%.lib
+	test -f $@
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -23,3 +23,12 @@ set_propagated_clock [all_clocks]
 read_extracted_parasitics abstract_$view
 write_timing_model -library_name ddm_tile_$view -cell_name ddm_tile \
   [file join $build_dir ddm_tile_$view.lib]
+
+# The tile's own insertion delay, the mean clock arrival at its registers
+# from its clock port, which the block's tile clock branch allows for.
+set insertion [mean_clock_arrival clk]
+set file [open [file join $build_dir ddm_tile_$view.insertion] w]
+puts $file "# ddm_tile: mean clock arrival (ns) at the tile's registers from its clk port,"
+puts $file "# $view corner, written by flow/abstract.tcl from the routed tile"
+puts $file [format "%.4f" $insertion]
+close $file

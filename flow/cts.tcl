@@ -22,12 +22,14 @@ estimate_parasitics -placement
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit's Liberty allows a fanout of 8 on every net, clock nets included,
-# so a leaf buffer drives at most eight sinks. The tree balances the tiles by
-# the insertion delay in their Liberty views. The block's SRAMs get a branch
-# of their own after the tree.
+# so a leaf buffer drives at most eight sinks. The block's SRAMs and tiles
+# each get a branch of their own after the tree, the tiles' balanced to the
+# insertion delay that comes with their views.
 if {$level eq "ddm_top"} {
   source [file join $project_dir flow ddm_top sram_clock.tcl]
+  source [file join $project_dir flow ddm_top tile_clock.tcl]
   detach_sram_clocks
+  detach_tile_clocks
 }
 repair_clock_inverters
 clock_tree_synthesis \
@@ -45,6 +47,8 @@ set_propagated_clock [all_clocks]
 if {$level eq "ddm_top"} {
   build_sram_branch
   tune_sram_branch [file join $build_dir reports 7_cts.sram_clock.rpt]
+  build_tile_branch
+  tune_tile_branch [file join $build_dir reports 7_cts.tile_clock.rpt]
 }
 
 # The tree builder can leave a trunk buffer over the fanout limit, which

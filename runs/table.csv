@@ -64,3 +64,9 @@ top-route-4y,2026-12-24,ddm_top,cts,,,,,,,"scratch; wires over 300 um buffered: 
 top-route-4z,2026-12-24,ddm_top,grt,,,,,,,"scratch; timing-driven placement (placed +0.737) and wires over 500 um buffered; incremental global route after 263 buffers gave no output for 30 minutes; stopped"
 top-route-4,2026-12-24,ddm_top,grt,,,,77,,,"as 4z on tile-route-7's views: GRT-0116 with 77 overflows; with Metal3 0.40 and Metal5 0.10 no overflow but the incremental route after repair ran 34 minutes in maze routing; stopped"
 top-route-5,2026-12-24,ddm_top,route,-1.746,,-0.124,0,,,"committed flow, views of tile-route-7: detailed route -1.746 (tile0 to tile1 steering through a hold cell placed above the channel); repair stage stopped at GRT-0232 after 146 hold buffers; no routed database"
+top-route-6,2026-12-24,ddm_top,final,0.257,0.000,0.043,0,0,583486,"tiles' clk pins on a branch of their own, tuned to the block registers' mean arrival less the tile's insertion (tile pins +0.156/+0.018/+0.054/+0.317 ns off at slow); tree +0.305, global route +0.214 (hold +0.080 fast), detailed route +0.218 (hold -0.043 fast), repair 14 buffers, 54 resized, 10 hold buffers, full reroute; no hold cell on a tile net; utilization 53.54%"
+signoff-top-3,2026-12-24,ddm_top,signoff,0.257,0.000,0.043,,0,583486,"SIGNOFF FAIL on top-route-6, only because five pending rows (setup, SRAM output capacitance, clock slew) now had nothing failing under them; 27 passed including DRC, LVS, equivalence, crossings, IR; 109.5 mW"
+own-checks-4,2026-12-24,both,own,0.085,,0.052,,,,"make own-checks on signoff-tile-7 and signoff-top-3: 0 of 5 failed; flat setup +0.085 (compute reset into u_tile1, recovery), hold +0.184 slow and +0.052 fast; insertion 3.275 ns slow, 1.349 fast; utilization 53.6% and 53.5%; channels 20.16 um"
+scan-shift-3,2026-12-24,both,sim,,,,,,,"scan_shift_sim.sh on tile-route-7 and top-route-6: 17 passed, 0 failed"
+four-state-3,2026-12-24,top,sim,,,,,,,"four_state_sim.sh: 6 passed, 0 failed"
+signoff-top-4,2026-12-24,ddm_top,signoff,0.257,0.000,0.043,,0,583486,"SIGNOFF PASS (30 passed) on top-route-6, run with --record; 109.5 mW, IR 0.15%, clock slew 114 ps at typical, port skew 0.280 ns slow"

@@ -98,21 +98,25 @@ proc sram_clock_arrivals {} {
   return $result
 }
 
-# After the tree: one buffer at the port, then one for each SRAM column and
-# one for the power row, each near the pins it drives.
-proc build_sram_branch {} {
-  global sram_clock_cell plan
-  set block [ord::get_db_block]
+# After the tree: the detached pins back on the clock port's net, and a place
+# (um) the given distance below the port's pin
+proc attach_to_clock_port {iterms below} {
   set port_net [clock_port_net]
-  set iterms [sram_clock_iterms]
   foreach iterm $iterms {
     $iterm connect $port_net
   }
   estimate_parasitics -placement
+  set port_box [[lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMin]] - $below}]]
+}
 
-  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set port_x [ord::dbu_to_microns [$port_box xMin]]
-  set port_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 10.0}]
+# After the tree: one buffer at the port, then one for each SRAM column and
+# one for the power row, each near the pins it drives.
+proc build_sram_branch {} {
+  global sram_clock_cell plan
+  set port_net [clock_port_net]
+  set iterms [sram_clock_iterms]
+  lassign [attach_to_clock_port $iterms 10.0] port_x port_y
   insert_buffer -buffer_cell $sram_clock_cell -net [$port_net getName] \
     -load_pins [lmap iterm $iterms {iterm_name $iterm}] \
     -location [list $port_x $port_y] -buffer_name clk_sram_root -net_name clk_sram

@@ -1,0 +1,212 @@
+# ----------------------------------------------------------------------------
+# tile_clock.tcl : clock branch to the four tiles, balanced to their views
+# ----------------------------------------------------------------------------
+# Left to the tree builder, the tiles' clock pins came 1.90, 2.94, 2.31 and
+# 2.01 ns after the clock port at the slow corner (top-route-5): delay buffers
+# ahead of u_tile1 and u_tile2 put u_tile1's registers 1.2 ns after
+# u_tile0's, so every steering path from u_tile0 to u_tile1 needed delay
+# cells, which the placer could only put above the rowless channel between
+# them. The tile pins are therefore kept out of the tree and fed from the
+# clock port by a branch of their own: one trunk down the block's centre line
+# to a hub above the tile row, then one chain of repeaters along the row to
+# each tile. Delay cells after the hub bring each tile's pin to the block
+# registers' mean arrival less the tile's own insertion delay (written with
+# its timing views), so that the tiles' registers and the block's share one
+# mean arrival, which the port budgets of both levels count from.
+
+set tile_clock_cell   sg13g2_buf_8
+set tile_repeater_gap 650.0
+set tile_hub_rise     15.0
+
+# Cells that the tuning may add, with their first guess of delay (ns) at the
+# slow corner; each guess is replaced by what the cell gave once it is used.
+set tile_delay_cells {sg13g2_dlygate4sd3_1 0.90 sg13g2_dlygate4sd1_1 0.40 sg13g2_buf_2 0.12}
+
+proc tile_clock_iterms {} {
+  set found {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of ddm_tile]] {
+    lappend found [$inst findITerm clk]
+  }
+  if {[llength $found] != 4} {
+    error "tile clock: expected four ddm_tile clock pins, found [llength $found]"
+  }
+  return $found
+}
+
+# Tile insertion delay at a corner, from the file written with the view
+proc tile_insertion {corner} {
+  global tile_dir
+  set path [file join $tile_dir ddm_tile_$corner.insertion]
+  set file [open $path]
+  set value ""
+  foreach line [split [read $file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set value [string trim $line]
+  }
+  close $file
+  if {![string is double -strict $value]} {
+    error "tile clock: no insertion delay in $path"
+  }
+  return $value
+}
+
+# Before the tree
+proc detach_tile_clocks {} {
+  set port_net [clock_port_net]
+  foreach iterm [tile_clock_iterms] {
+    if {[$iterm getNet] ne $port_net} {
+      error "[iterm_name $iterm] is not on the clock port's net"
+    }
+    $iterm disconnect
+  }
+}
+
+# Arrival (ns, midway between early and late) at one pin, by corner
+proc pin_clock_arrival {name} {
+  set pin [sta::find_pin $name]
+  set vertex [lindex [$pin vertices] 0]
+  set result {}
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    if {$clock ne "clk"} continue
+    dict for {corner time} $corners {
+      dict set result $corner [expr {1e9 * $time}]
+    }
+  }
+  return $result
+}
+
+# A buffer ahead of the loads, at a place, on a clock net of its own
+proc tile_clock_stage {cell net loads x y name} {
+  insert_buffer -buffer_cell $cell -net [$net getName] \
+    -load_pins [lmap iterm $loads {iterm_name $iterm}] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  return [clock_net_of [lindex $loads 0]]
+}
+
+# Stops from one point to another, at most tile_repeater_gap apart, the
+# last at the far end
+proc tile_clock_stops {from to} {
+  global tile_repeater_gap
+  set count [expr {max(1, int(ceil(abs($to - $from) / $tile_repeater_gap)))}]
+  set stops {}
+  for {set i 1} {$i <= $count} {incr i} {
+    lappend stops [expr {$from + ($to - $from) * $i / double($count)}]
+  }
+  return $stops
+}
+
+# After the tree: root below the port, trunk down to the hub, one chain a tile
+proc build_tile_branch {} {
+  global tile_clock_cell tile_hub_rise
+  set iterms [tile_clock_iterms]
+  lassign [attach_to_clock_port $iterms 20.0] port_x port_y
+  set tile_top 0.0
+  foreach iterm $iterms {
+    set tile_top [expr {max($tile_top, [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMax]])}]
+  }
+  set hub_y [expr {$tile_top + $tile_hub_rise}]
+
+  # Root and trunk, shared by all four tiles
+  set net [tile_clock_stage $tile_clock_cell [clock_port_net] $iterms $port_x $port_y clk_tile_root]
+  set stop 0
+  foreach y [tile_clock_stops $port_y $hub_y] {
+    incr stop
+    set net [tile_clock_stage $tile_clock_cell $net $iterms $port_x $y clk_tile_trunk$stop]
+  }
+  set ::tile_hub_net $net
+  set ::tile_hub_xy [list $port_x $hub_y]
+
+  # One chain a tile along the row, its last repeater over the tile's pin
+  set ::tile_chain_heads {}
+  foreach iterm $iterms {
+    set tile [[$iterm getInst] getName]
+    lassign [iterm_center $iterm] pin_x pin_y
+    set net $::tile_hub_net
+    set stop 0
+    set head ""
+    foreach x [tile_clock_stops $port_x $pin_x] {
+      incr stop
+      set net [tile_clock_stage $tile_clock_cell $net [list $iterm] $x $hub_y clk_${tile}_$stop]
+      if {$head eq ""} {
+        set head [[$net getFirstOutput] getInst]
+      }
+    }
+    dict set ::tile_chain_heads $tile $head
+  }
+}
+
+# Delay cells between the hub and each chain until the tile's pin reaches its
+# target at the slow corner: the block registers' mean arrival less the
+# tile's insertion delay. Each round adds to each early tile the longest cell
+# whose delay is at most its shortfall plus half the shortest cell's, and
+# stops when no tile has a cell to add. A tile already late is left and
+# reported.
+proc tune_tile_branch {report_file} {
+  global tile_delay_cells
+  set report [open $report_file w]
+  set insertion [dict create slow [tile_insertion slow] fast [tile_insertion fast]]
+  puts $report "# tile clock branch: arrivals at the tiles' clk pins after each round of delay cells"
+  puts $report "tile insertion (ns): slow [dict get $insertion slow], fast [dict get $insertion fast]"
+  puts $report [format "%-5s %-8s %-6s %10s %10s %10s %10s %s" step tile corner pin_ns regs_ns target_ns off_ns added]
+
+  set iterms [tile_clock_iterms]
+  set step 0
+  set last_cell {}
+  set last_arrival {}
+  set cell_delay $tile_delay_cells
+  set shortest [tcl::mathfunc::min {*}[dict values $cell_delay]]
+  while {1} {
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set added 0
+    foreach iterm $iterms {
+      set tile [[$iterm getInst] getName]
+      set arrival [pin_clock_arrival [iterm_name $iterm]]
+      # What the last cell added to this tile gave
+      if {[dict exists $last_cell $tile]} {
+        set gain [expr {[dict get $arrival slow] - [dict get $last_arrival $tile]}]
+        if {$gain > 0.0} {
+          dict set cell_delay [dict get $last_cell $tile] $gain
+        }
+        dict unset last_cell $tile
+      }
+      set regs [expr {1e9 * [dict get $means slow]}]
+      set short [expr {$regs - [dict get $insertion slow] - [dict get $arrival slow]}]
+      set cell ""
+      set best 0.0
+      dict for {candidate delay} $cell_delay {
+        if {$delay <= $short + $shortest / 2.0 && $delay > $best} {
+          set cell $candidate
+          set best $delay
+        }
+      }
+      if {$step >= 24} {
+        set cell ""
+      }
+      foreach corner {slow fast} {
+        set regs [expr {1e9 * [dict get $means $corner]}]
+        set target [expr {$regs - [dict get $insertion $corner]}]
+        set pin [dict get $arrival $corner]
+        puts $report [format "%-5d %-8s %-6s %10.3f %10.3f %10.3f %10.3f %s" \
+          $step $tile $corner $pin $regs $target [expr {$pin - $target}] [expr {$corner eq "slow" ? $cell : ""}]]
+      }
+      if {$cell eq ""} continue
+      set head [dict get $::tile_chain_heads $tile]
+      set head_input [$head findITerm A]
+      lassign [iterm_center $head_input] x y
+      set name clk_${tile}_delay[expr {$step + 1}]
+      insert_buffer -buffer_cell $cell -net [[$head_input getNet] getName] \
+        -load_pins [iterm_name $head_input] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      clock_net_of $head_input
+      dict set ::tile_chain_heads $tile [[[$head_input getNet] getFirstOutput] getInst]
+      dict set last_cell $tile $cell
+      dict set last_arrival $tile [dict get $arrival slow]
+      incr added
+    }
+    if {!$added} break
+    incr step
+  }
+  close $report
+}

@@ -14,71 +14,63 @@ design review are in doc/.
 
 ## Status
 
-RTL freeze: commit c6f19aa (specification, section 1.2). The tile's figures
-come from the flow as committed here (the commit that adds run record
-top-route-4): tile-route-7 and its sign-off run signoff-tile-7. The block's
-figures come from the flow of commit 7129a74 with the tile of signoff-tile-5:
-runs top-route-3 to signoff-top-2. The block has no layout from the current
-flow yet (top-route-5 stopped, see Open). Records are in runs/, and each
-figure names its run (runs/table.csv).
+RTL freeze: commit c6f19aa (specification, section 1.2). All figures come
+from the flow as committed here (the commit that adds run record
+top-route-6): the tile of tile-route-7 and its sign-off run signoff-tile-7,
+the block of top-route-6 and its sign-off run signoff-top-4. Records are in
+runs/, and each figure names its run (runs/table.csv).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 17,465 cells) | tile-place-3, tile-place-5 |
-| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-2 |
-| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-2 |
+| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-4 |
+| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-4 |
 | Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | v3-top-3 |
 | Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | v2-tile-final |
 | Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS | signoff-tile-7 |
 | Setup and hold, tile, every mode and corner | slack not negative | setup +0.473 ns, hold +0.047 ns | signoff-tile-7 |
-| Block sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, equivalence, crossings, antenna and IR drop; three misses, each in signoff/pending | signoff-top-2 |
-| Setup and hold, block | slack not negative | setup -0.355 ns on 3 slice 2 endpoints, hold +0.020 ns | signoff-top-2 |
-| Utilization, tile | 52% (band 50 to 54%) | 53.6% | signoff-tile-7 |
-| Utilization, block | 52% (band 50 to 54%) | 53.5% | own-checks-2 |
-| Channels between tiles | 25 um or less | 20.16 um | own-checks-2 |
-| Clock insertion at the sample ports | 5.1 ns or less | 4.054 ns slow, 1.683 ns fast | own-checks-2 |
+| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (30 checks pass) | signoff-top-4 |
+| Setup and hold, block, every mode and corner | slack not negative | setup +0.257 ns, hold +0.043 ns | signoff-top-4 |
+| Flat setup and hold across the hierarchy | slack not negative | setup +0.085 ns, hold +0.052 ns | own-checks-4 |
+| Utilization, tile | 52% (band 50 to 54%) | 53.6% | signoff-tile-7, own-checks-4 |
+| Utilization, block | 52% (band 50 to 54%) | 53.5% | own-checks-4 |
+| Channels between tiles | 25 um or less | 20.16 um | own-checks-4 |
+| Clock insertion at the sample ports | 5.1 ns or less | 3.275 ns slow, 1.349 ns fast | own-checks-4 |
 | Static IR drop, tile | 2.0% | 0.05% at 20.9 mW | signoff-tile-7 |
-| Static IR drop, block | 1.0% | 0.14% at 109.6 mW | signoff-top-2 |
-| Placed cells, both levels | about 83,000 | 83,288 (four tiles and the block's own, without buffers) | signoff-top-2 |
+| Static IR drop, block | 1.0% | 0.15% at 109.5 mW | signoff-top-4 |
+| Placed cells, both levels | about 83,000 | 83,716 (four tiles of 15,911 and the block's 20,072, without buffers and ties) | tile-route-7, top-route-6 |
 | Coverage, lines and branches | 90% | top 100% and 99.8%, tile 100% and 100% | v3-top-cm, v2-cov-tile-final |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | v3-top-cm, signoff-tile-7 |
-| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-2 |
-| Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-2 |
+| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-3 |
+| Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-3 |
 
 Closed: the specification, the bit-exact model, the RTL of both levels
 (frozen), both testbenches with coverage and mutants, which CI runs, the
-constraints by mode and level, the tile to GDS with SIGNOFF PASS on the
-current flow (signoff-tile-7, recorded in runs/signoff.csv), the block to GDS
-with DRC, LVS, equivalence, crossings and IR drop passing (signoff-top-2),
-flat timing across the hierarchy with one stitched SPEF, which agrees with
-sign-off (own-checks-3), the scan shift and four-state simulations, and the
-project's own checks run by `make signoff`.
+constraints by mode and level, both levels to GDS on the current flow, the
+tile signed off (signoff-tile-7) and the block signed off (signoff-top-4),
+both recorded in runs/signoff.csv, flat timing across the hierarchy with one
+stitched SPEF (own-checks-4), the scan shift and four-state simulations, and
+the project's own checks run by `make signoff`. signoff/pending is empty.
 
-Open, each with its figure in signoff/pending or in the run records:
+The block's tiles are clocked by a branch of their own, balanced to the
+tile's insertion delay that the views' sessions write (run record
+top-route-6). Before it, the tree builder clocked ``u_tile1`` 1.2 ns after
+``u_tile0`` and hold repair put delay cells on the nets between them.
 
-- Block setup misses by 0.355 ns on 3 endpoints in slice 2 (signoff-top-2).
-  That flow timed nominal wires, while sign-off takes 12% more capacitance
-  at the slow corner. The flow now times the wires as sign-off scales them
-  (run record top-route-4), but its first block pass on them (top-route-5)
-  read -1.746 ns after detailed routing: global-route hold repair put delay
-  cells on the tile-to-tile steering nets above the 20 um channel, which
-  has no rows, and the repair after routing then stopped at GRT-0232 after
-  146 more hold buffers. The block therefore has no layout from the current
-  flow, and `make signoff` stops there until the next pass.
-- One SRAM output (``u_sram_i1`` ``B_DOUT[2]``) drives 66.2 fF against its
-  64 fF limit (signoff-top-2), from the same 12%.
-- Clock slew at the typical corner is 167 ps against 150 ps on 6 register
-  clock pins of the steering unit's frozen registers (signoff-top-2). The
-  flow now buffers such leaves at their registers (four in top-route-5),
-  not yet judged by sign-off.
-- Flat setup across the hierarchy misses by the same 0.355 ns; flat hold
-  passes (+0.113 ns slow, +0.013 ns fast, own-checks-3).
-- signoff-top-2 read the tile views of signoff-tile-5; the tile of
-  signoff-tile-7 has new views, against which the block has not been run.
-- runs/signoff.csv has no block row yet, since no whole block run passes.
-- Timing-driven placement and a wire-length limit in the block were tried
-  and are off: the first left the incremental global route running over 30
-  minutes, the second raised utilization over the band (top-route-4).
+Open, and weaknesses seen in the runs:
+
+- The tile branch leaves ``u_tile3``, the farthest from the port, 0.32 ns
+  later than its target at the slow corner (0.18 ns fast), and the tiles
+  spread by 0.30 ns (top-route-6). Sign-off passes with it; a faster chain
+  to the far tiles would narrow it.
+- The SRAM branch leads the block registers by 0.49 ns at the slow corner
+  and lags them by 0.01 ns at the fast one (``7_cts.sram_clock.rpt``,
+  top-route-6), where the specification (section 6) plans about 1 ns: the
+  tuning adds its first delay cell without knowing its delay (0.65 ns), and
+  the lead before it was 1.14 ns. Read paths and SRAM input hold pass
+  sign-off as built.
+- Flat setup across the hierarchy has 0.085 ns on the compute reset into
+  ``u_tile1`` (a recovery check, own-checks-4).
 - The block's grid has no Metal5 straps over its own cells (specification,
   section 6).
 - Six top control mutants survive, with the readings in the run record on
@@ -86,13 +78,18 @@ Open, each with its figure in signoff/pending or in the run records:
   handshake is judged by no check.
 - The clock slew script has nothing to judge, because the SDC sets no
   clock-path slew limit. Sign-off's own clock slew check stands.
+- Timing-driven placement and a wire-length limit in the block were tried
+  and are off: the first left the incremental global route running over 30
+  minutes, the second raised utilization over the band (top-route-4).
 - make decides by file dates. After flow edits that leave a level's stages
   unchanged (a block-only setting, a procedure that those stages do not
-  call), that level's stage files were touched in order rather than rebuilt;
-  three re-run stages of the tile gave byte-identical databases.
+  call, a refactor), that level's stage files were touched in order rather
+  than rebuilt; re-run stages gave byte-identical databases (tile stages 2
+  to 4, the block's tree stage in top-route-6).
 
-The design is not signed off: the tile is, the block is not. Only `signoff
-run` giving SIGNOFF PASS at both levels signs it off.
+`signoff run` gives SIGNOFF PASS at both levels: the tile (signoff-tile-7)
+and the block with the tile's views (signoff-top-4). The release bars
+(`signoff run --release`) have not been run.
 
 ## Use
 
