@@ -14,17 +14,17 @@ ddm_tile,wire_length_um,1.04723e+06
 ddm_top,bench_cycles,38953
 ddm_top,bench_despread_per_cycle,48
 ddm_top,bench_lags,48
-ddm_top,cell_area_um2,583486
+ddm_top,cell_area_um2,578139
 ddm_top,core_area_um2,5.97303e+06
 ddm_top,despread_per_lag_cycle,1
 ddm_top,die_area_um2,6.06538e+06
-ddm_top,excepted_endpoints,10782
+ddm_top,excepted_endpoints,10786
 ddm_top,exceptions,10
-ddm_top,hold_slack_ns,0.042887
+ddm_top,hold_slack_ns,0.045154
 ddm_top,max_delays_ns,46.1459
 ddm_top,period_ns,8.1459
-ddm_top,power_mw,109.544
-ddm_top,setup_slack_ns,0.256726
+ddm_top,power_mw,109.403
+ddm_top,setup_slack_ns,0.479067
 ddm_top,synth_cells,20590
-ddm_top,timed_endpoints,31396
-ddm_top,wire_length_um,2.40453e+06
+ddm_top,timed_endpoints,31398
+ddm_top,wire_length_um,2.39041e+06

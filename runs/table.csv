@@ -70,3 +70,8 @@ own-checks-4,2026-12-24,both,own,0.085,,0.052,,,,"make own-checks on signoff-til
 scan-shift-3,2026-12-24,both,sim,,,,,,,"scan_shift_sim.sh on tile-route-7 and top-route-6: 17 passed, 0 failed"
 four-state-3,2026-12-24,top,sim,,,,,,,"four_state_sim.sh: 6 passed, 0 failed"
 signoff-top-4,2026-12-24,ddm_top,signoff,0.257,0.000,0.043,,0,583486,"SIGNOFF PASS (30 passed) on top-route-6, run with --record; 109.5 mW, IR 0.15%, clock slew 114 ps at typical, port skew 0.280 ns slow"
+top-route-7,2026-12-24,ddm_top,final,0.468,0.000,0.045,0,0,578139,"from the tree on with the SRAM tuning's first-cell guess: SRAM lead 1.136 slow, 0.265 fast, no delay cell; tree +0.303, global route +0.225, detailed route +0.106 (hold -0.019 fast), repair 21 buffers, 60 resized, 22 hold buffers, full reroute; utilization 53.35%"
+own-checks-5,2026-12-24,both,own,0.140,,0.052,,,,"make own-checks on signoff-tile-7 and signoff-top-5: 0 of 5 failed; flat setup +0.140 (compute reset into u_tile1), hold +0.193 slow and +0.052 fast; insertion 3.328 ns slow, 1.360 fast; utilization 53.6% and 53.4%; channels 20.16 um; current density at most 19.2%"
+scan-shift-4,2026-12-24,both,sim,,,,,,,"scan_shift_sim.sh on tile-route-7 and top-route-7: 17 passed, 0 failed"
+four-state-4,2026-12-24,top,sim,,,,,,,"four_state_sim.sh: 6 passed, 0 failed"
+signoff-top-5,2026-12-24,ddm_top,signoff,0.479,0.000,0.045,,0,578139,"SIGNOFF PASS (30 passed) on top-route-7, run with --record; 109.4 mW, IR 0.14%, clock slew 125 ps at typical, port skew 0.266 ns slow"

@@ -178,6 +178,66 @@ cell area                    583,486 um2
 wire length                  2.40 m
 ===========================  ==========================================
 
-The block's routed layout (GDS, all layers):
+
+6. SRAM branch lead (top-route-7)
+---------------------------------
+
+In top-route-6 the SRAM branch led the block registers by 0.49 ns at the
+slow corner and lagged them by 0.009 ns at the fast one, against the
+specification's about 1 ns (section 6). Before its tuning the lead was
+1.136 ns, 0.136 ns over the aim, and the tuning added a delay cell because
+it knew no cell's delay before the first; the cell gave 0.645 ns. The tuning
+now starts from that delay as its guess and adds a cell only while the
+excess is more than half a cell's delay.
+
+Pass top-route-7 ran the flow as committed from the tree on, on the placed
+database of top-route-6. The SRAM branch kept its lead of 1.136 ns slow and
+0.265 ns fast with no delay cell. The tile branch came out as in
+top-route-6 (the same cells; the target moved by 0.02 ns with the
+registers' mean).
+
+==============  ===========  ===========  ===========  ============
+Stage           Setup (ns)   Hold slow    Hold fast    Utilization
+==============  ===========  ===========  ===========  ============
+clock tree      +0.303       +0.203       +0.073       53.20%
+global route    +0.225       +0.209       +0.079       53.33%
+detailed route  +0.106       +0.065       -0.019       53.33%
+repair, routed  +0.468       +0.209       +0.045       53.35%
+==============  ===========  ===========  ===========  ============
+
+The tree's hold repair added 473 hold buffers (520 in top-route-6) and
+global-route repair 130 (147). The repair stage after routing resized 60
+cells and added 21 buffers for 82 slew and 6 capacitance misses, and 22
+hold buffers. It then rerouted in full (343 nets changed), and antenna repair
+took three rounds (6, 1, 0 nets) with no DRC marker left. The hold cells
+in the final database lie inside the block only (the count by name and
+driver of section 1).
+
+Sign-off of top-route-7 (signoff-top-5, whole, with ``--record``) gave
+SIGNOFF PASS, 30 checks passed, and replaced the block's figures in
+runs/signoff.csv:
+
+===========================  ==========================================
+Figure                       Value
+===========================  ==========================================
+setup, every mode, corner    +0.479 ns
+hold, every mode, corner     +0.045 ns
+power                        109.4 mW
+static IR drop               0.14% (VSS), 0.11% (VDD), limit 1%
+clock slew at typical        125 ps (limit 150 ps), 0 of 5,931 pins over
+port skew, ``clk``           0.266 ns slow, 0.110 ns fast (limit 0.5 ns)
+cell area                    578,139 um2
+wire length                  2.39 m
+===========================  ==========================================
+
+The project's own checks on signoff-tile-7 and signoff-top-5 (own-checks-5)
+passed, 0 of 5 failed: flat setup +0.140 ns (the same reset path into
+``u_tile1``), hold +0.193 ns slow and +0.052 ns fast; clock insertion
+3.328 ns slow and 1.360 ns fast; utilization 53.6% and 53.4%; channels
+20.16 um; current density at most 19.2% of a limit. The scan shift
+simulation (scan-shift-4) passed 17 of 17 and the four-state simulation
+(four-state-4) 6 of 6.
+
+The block's routed layout of top-route-7 (GDS, all layers):
 
 .. image:: ddm_top_routed.png

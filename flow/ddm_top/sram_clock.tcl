@@ -10,6 +10,7 @@ set sram_clock_lead  1.0
 set sram_clock_pins  {A_CLK B_CLK}
 set sram_clock_cell  sg13g2_buf_8
 set sram_delay_cell  sg13g2_dlygate4sd3_1
+set sram_delay_guess 0.645
 
 proc sram_clock_iterms {} {
   global srams sram_clock_pins
@@ -149,16 +150,19 @@ proc build_sram_branch {} {
 # about sram_clock_lead at the slow corner. The fast corner then leads by
 # less, which the SRAM inputs' hold allows (0.53 ns of slack at 0.59 ns of
 # lead, top-route-2), while 1.9 ns of lead at the slow corner took that much
-# from their setup.
+# from their setup. A cell is added only while the excess is more than half
+# a cell's delay: the first guess is what one gave on this branch in
+# top-route-6 (0.645 ns at the slow corner), where the tuning, then without a
+# guess, added a cell to an excess of 0.136 ns and left a lead of 0.49 ns.
 proc tune_sram_branch {report_file} {
-  global sram_clock_lead sram_delay_cell
+  global sram_clock_lead sram_delay_cell sram_delay_guess
   set block [ord::get_db_block]
   set report [open $report_file w]
   puts $report [format "%-8s %-6s %10s %10s %10s" step corner sram_ns regs_ns lead_ns]
 
   set step 0
   set previous ""
-  set delay 0.0
+  set delay $sram_delay_guess
   while {1} {
     detailed_placement
     estimate_parasitics -placement
@@ -171,7 +175,7 @@ proc tune_sram_branch {report_file} {
     if {$previous ne ""} {
       set delay [expr {$previous - $lead}]
     }
-    if {$excess <= 0.0 || ($delay > 0.0 && $excess < $delay / 2.0) || $step >= 16} break
+    if {$excess <= 0.0 || $excess < $delay / 2.0 || $step >= 16} break
 
     set root_input [$::sram_clock_root findITerm A]
     lassign [iterm_center $root_input] x y
