@@ -37,6 +37,13 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+
+# The block's tile clock branch, trimmed on the extracted layout
+if {$level eq "ddm_top"} {
+  source [file join $project_dir flow ddm_top sram_clock.tcl]
+  source [file join $project_dir flow ddm_top tile_clock.tcl]
+  trim_tile_branch [file join $build_dir reports 10_eco.tile_clock.rpt]
+}
 repair_design_margins
 
 # An SRAM output over 80% of its 64 fF limit (kit's slow Liberty) gets a
@@ -152,11 +159,15 @@ if {[llength $changed]} {
   detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
 
   set antenna_report [file join $build_dir reports 10_eco.antenna.rpt]
-  for {set round 0} {$round < 2 && [check_antennas -report_file $antenna_report]} {incr round} {
+  # Up to five rounds: at the block, two rounds went from 11 nets to 3 and
+  # then 1, which sign-off then failed (clean-2).
+  set antenna_rounds 5
+  for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $antenna_report]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 3
     detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
   }
-  check_antennas -report_file $antenna_report
+  set antenna_left [check_antennas -report_file $antenna_report]
+  puts "eco: antenna repair, $round rounds, $antenna_left nets over the ratio left"
 }
 check_supplies
 check_constraints

@@ -111,17 +111,136 @@ proc attach_to_clock_port {iterms below} {
   return [list [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMin]] - $below}]]
 }
 
-# Points from one place to another, at most a gap (um) apart along the wire,
-# the last at the far end
+# Repeaters of a clock branch stand at most this far apart (um)
 set clock_repeater_gap 650.0
 
-proc clock_branch_stops {from_x from_y to_x to_y {gap ""}} {
+# The SRAMs and tiles block Metal1 to Metal4, and Metal5 over them carries the
+# SRAM grid's straps, so a wire between the logic band and the integrator
+# channel goes round an SRAM through a column gap. The tree builder and the
+# repeaters counted the straight distance: a repeater chain 361 um long on
+# that measure read 0.279 pF of wire and 0.366 ns of slew at the slow corner
+# (clean-2, own-checks-6). Paths are therefore drawn round the macros: the
+# shortest of the two L shapes and the Z shapes whose middle leg runs along a
+# macro's edge, plus macro_clearance, that crosses no macro.
+set macro_clearance 10.0
+
+proc macro_boxes {} {
+  if {[info exists ::macro_box_cache]} {
+    return $::macro_box_cache
+  }
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+  set ::macro_box_cache $boxes
+  return $boxes
+}
+
+# Whether an axis-parallel segment runs through a macro's inside
+proc segment_crosses_macro {ax ay bx by} {
+  foreach box [macro_boxes] {
+    lassign $box xl yl xh yh
+    if {$ay == $by} {
+      if {$ay > $yl && $ay < $yh && max(min($ax, $bx), $xl) < min(max($ax, $bx), $xh)} {
+        return 1
+      }
+    } elseif {$ax > $xl && $ax < $xh && max(min($ay, $by), $yl) < min(max($ay, $by), $yh)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc path_length {points} {
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+# Corner points of the shortest path round the macros from one place to
+# another; the straight L shape where no candidate is clear
+proc path_round_macros {x0 y0 x1 y1} {
+  global macro_clearance
+  set candidates [list [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] \
+                       [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]]
+  foreach box [macro_boxes] {
+    lassign $box xl yl xh yh
+    foreach x [list [expr {$xl - $macro_clearance}] [expr {$xh + $macro_clearance}]] {
+      lappend candidates [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]]
+    }
+    foreach y [list [expr {$yl - $macro_clearance}] [expr {$yh + $macro_clearance}]] {
+      lappend candidates [list [list $x0 $y0] [list $x0 $y] [list $x1 $y] [list $x1 $y1]]
+    }
+  }
+  set best [lindex $candidates 0]
+  set best_length ""
+  foreach points $candidates {
+    set clear 1
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      if {[segment_crosses_macro {*}$a {*}$b]} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} continue
+    set length [path_length $points]
+    if {$best_length eq "" || $length < $best_length} {
+      set best $points
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+# Stops along the path round the macros at most a gap (um) apart, the last
+# at the far end; with beside set, one more beside the start, so that a
+# driver of several such paths sees none of their wires. A path within one
+# gap gets only the far end.
+proc clock_branch_stops {from_x from_y to_x to_y {gap ""} {beside 0}} {
   global clock_repeater_gap
   if {$gap eq ""} {
     set gap $clock_repeater_gap
   }
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set points [path_round_macros $from_x $from_y $to_x $to_y]
+  set length [path_length $points]
   set count [expr {max(1, int(ceil($length / $gap)))}]
+  set stops {}
+  if {$count > 1 && $beside} {
+    lappend stops [list $from_x $from_y]
+  }
+  for {set i 1} {$i <= $count} {incr i} {
+    lappend stops [point_along $points [expr {$length * $i / double($count)}]]
+  }
+  return $stops
+}
+
+# The point a distance (um) along a path of corner points
+proc point_along {points distance} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$distance <= $step && $step > 0.0} {
+      set share [expr {$distance / $step}]
+      return [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $points end]
+}
+
+# Straight stops, the last at the far end, for the SRAM branch, whose chains
+# met the clock-path limit as built (0.151 ns worst at the SRAM clock pins,
+# own-checks-6)
+proc straight_branch_stops {from_x from_y to_x to_y} {
+  global clock_repeater_gap
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil($length / $clock_repeater_gap)))}]
   set stops {}
   for {set i 1} {$i <= $count} {incr i} {
     set share [expr {$i / double($count)}]
@@ -133,8 +252,13 @@ proc clock_branch_stops {from_x from_y to_x to_y {gap ""}} {
 # The tree builder can leave a buffer driving a few leaf buffers up to
 # 980 um away, which read up to 0.34 ns of slew at the slow corner once
 # routed (top-route-9), over the clock-path limit. Each load of a tree net
-# farther than plan(cts_leaf_gap) from its driver gets a chain of repeaters of
-# its own, at most that far apart.
+# whose path round the macros is longer than plan(cts_leaf_gap) gets a chain
+# of repeaters of its own. Where a driver has two or more such loads, each
+# chain's first repeater stands beside it: with the first repeaters 400 um
+# out, one buffer drove four chains and read 0.438 ns (clean-2,
+# own-checks-6). A repeater beside every driver put 322 repeaters on the tree
+# and overflowed global route in the integrator channel (top-route-10). The
+# tree's own buffers and its delay buffers are both drivers here.
 proc repeat_long_tree_wires {} {
   global plan
   set repeated 0
@@ -142,14 +266,23 @@ proc repeat_long_tree_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || $driver eq ""} continue
+    if {![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]] && ![regexp {/(clkbuf|delaybuf)_[^/]*$} [[$driver getInst] getName]]} continue
     lassign [iterm_center $driver] driver_x driver_y
+    set far {}
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       lassign [iterm_center $load] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $plan(cts_leaf_gap)} continue
+      if {[llength [clock_branch_stops $driver_x $driver_y $x $y $plan(cts_leaf_gap)]] > 1} {
+        lappend far $load
+      }
+    }
+    set beside [expr {[llength $far] > 1}]
+    foreach load $far {
+      lassign [iterm_center $load] x y
+      set stops [clock_branch_stops $driver_x $driver_y $x $y $plan(cts_leaf_gap) $beside]
       incr chains
-      foreach point [lrange [clock_branch_stops $driver_x $driver_y $x $y $plan(cts_leaf_gap)] 0 end-1] {
+      foreach point [lrange $stops 0 end-1] {
         incr repeated
         insert_buffer -buffer_cell $plan(cts_root_buffer) -net [[$load getNet] getName] \
           -load_pins [iterm_name $load] -location $point \
@@ -193,7 +326,7 @@ proc build_sram_branch {} {
   dict for {group members} $groups {
     lassign [mean_position $members] x y
     set net $root_net
-    set stops [clock_branch_stops $port_x $port_y $x $y]
+    set stops [straight_branch_stops $port_x $port_y $x $y]
     set stop 0
     foreach point $stops {
       incr stop

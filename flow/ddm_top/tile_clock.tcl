@@ -161,6 +161,9 @@ proc build_tile_branch {} {
     }
     dict set ::tile_chain_heads $tile $head
   }
+
+  # The tiles' compute reset gets its branch in the same step (below)
+  build_tile_reset_branch
 }
 
 # Delay cells between the hub and each chain until the tile's pin reaches its
@@ -238,4 +241,210 @@ proc tune_tile_branch {report_file} {
     incr step
   }
   close $report
+}
+
+# ----------------------------------------------------------------------------
+# Compute reset to the tiles
+# ----------------------------------------------------------------------------
+# Placement's fanout repair hung the tiles' rst_n pins at the ends of its
+# sg13g2_buf_1 and buf_2 tree: u_tile2's pin read 7.66 ns at the slow corner,
+# 4.8 ns after the synchronizer's clock, and its slow edge cost the tile's
+# input buffer 0.44 ns more than the tile's timing view allows for. Flat
+# timing then missed recovery into u_tile2 by 0.202 ns, while the block alone
+# met the view's check by +0.1 ns (clean-2, own-checks-6). So the four pins
+# leave that tree and get a branch of their own from the synchronizer's
+# output: a buffer beside it, then one chain of buffers a tile round the
+# macros, at most tile_reset_gap apart, its last buffer beside the tile's pin.
+set tile_reset_cell sg13g2_buf_8
+set tile_reset_gap  500.0
+
+# The net that a pin's chain of buffers starts from
+proc unbuffered_net {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[cell_kind $inst] ne "buffer"} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "tile reset: no driver ahead of [iterm_name $iterm] within 64 buffers"
+}
+
+# Buffers left with no load, from a net back towards its driver
+proc remove_unloaded_buffers {net} {
+  set removed 0
+  while {[llength [$net getBTerms]] == 0} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} break
+    set inst [$driver getInst]
+    if {[cell_kind $inst] ne "buffer"} break
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+  return $removed
+}
+
+proc build_tile_reset_branch {} {
+  global tile_reset_cell tile_reset_gap
+  set block [ord::get_db_block]
+  set iterms [lmap inst [instances_of ddm_tile] {$inst findITerm rst_n}]
+  set roots [lsort -unique [lmap iterm $iterms {[unbuffered_net $iterm] getName}]]
+  if {[llength $roots] != 1} {
+    error "tile reset: the tiles' rst_n pins come from [llength $roots] nets: $roots"
+  }
+  set root [$block findNet [lindex $roots 0]]
+  set removed 0
+  foreach iterm $iterms {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $root
+    incr removed [remove_unloaded_buffers $old]
+  }
+  set driver [$root getFirstOutput]
+  lassign [iterm_center $driver] root_x root_y
+  insert_buffer -buffer_cell $tile_reset_cell -net [$root getName] \
+    -load_pins [lmap iterm $iterms {iterm_name $iterm}] \
+    -location [list $root_x $root_y] -buffer_name tile_reset_root -net_name tile_reset_root
+  set hub [[lindex $iterms 0] getNet]
+  set placed 0
+  foreach iterm $iterms {
+    set tile [[$iterm getInst] getName]
+    lassign [iterm_center $iterm] pin_x pin_y
+    set net $hub
+    set stop 0
+    foreach point [clock_branch_stops $root_x $root_y $pin_x $pin_y $tile_reset_gap 1] {
+      incr stop
+      insert_buffer -buffer_cell $tile_reset_cell -net [$net getName] \
+        -load_pins [iterm_name $iterm] -location $point \
+        -buffer_name tile_reset_${tile}_$stop -net_name tile_reset_${tile}_$stop
+      set net [$iterm getNet]
+      incr placed
+    }
+  }
+  puts "cts: tile reset from [[$driver getInst] getName], $removed buffers of the old tree removed, [expr {$placed + 1}] placed"
+}
+
+# ----------------------------------------------------------------------------
+# Trim after routing
+# ----------------------------------------------------------------------------
+# Tuned on placement estimates, the tiles' pins came 0.081 to 0.158 ns late
+# at the slow corner and 0.015 to 0.055 ns at the fast one once routed
+# (clean-2). On the extracted layout, each tile whose pin is off its target
+# loses the delay cell of its chain whose own delay, at both corners, best
+# matches the lateness, or gains a sg13g2_buf_2 ahead of its chain when early;
+# a change is made only where it brings the worse corner's offset closer to
+# the target by more than trim_gain.
+set trim_gain 0.02
+
+# Delay (ns) through a cell at each corner, from its input to its output
+proc cell_delays {inst} {
+  set input  [pin_clock_arrival "[$inst getName]/A"]
+  set output [pin_clock_arrival "[$inst getName]/X"]
+  return [dict create slow [expr {[dict get $output slow] - [dict get $input slow]}] \
+                      fast [expr {[dict get $output fast] - [dict get $input fast]}]]
+}
+
+# A cell taken out of its clock chain: its loads move to its input's net
+proc bypass_cell {inst} {
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# First cell of a tile's chain: the one fed by the trunk's last buffer
+proc chain_head {iterm} {
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set feeder [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$feeder eq "NULL" || $feeder eq ""} break
+    if {[regexp {^clk_tile_(root|trunk)} [[$feeder getInst] getName]]} {
+      return $inst
+    }
+    set inst [$feeder getInst]
+  }
+  error "tile clock: no trunk ahead of [iterm_name $iterm]"
+}
+
+proc trim_tile_branch {report_file} {
+  global trim_gain
+  set insertion [dict create slow [tile_insertion slow] fast [tile_insertion fast]]
+  lassign [::clock_arrival::measure clk] name pins means
+  set report [open $report_file w]
+  puts $report "# tile clock branch trimmed on the extracted layout: offsets (ns) from each tile's target"
+  puts $report [format "%-8s %10s %10s  %s" tile slow_off fast_off change]
+
+  # Delay of one sg13g2_buf_2 delay cell, from the chains that have one
+  set buffer_delay ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_u_tile\d_delay\d+$} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_2"} {
+      set buffer_delay [cell_delays $inst]
+      break
+    }
+  }
+
+  set trimmed 0
+  foreach iterm [tile_clock_iterms] {
+    set tile [[$iterm getInst] getName]
+    set arrival [pin_clock_arrival [iterm_name $iterm]]
+    set offset {}
+    foreach corner {slow fast} {
+      set target [expr {1e9 * [dict get $means $corner] - [dict get $insertion $corner]}]
+      dict set offset $corner [expr {[dict get $arrival $corner] - $target}]
+    }
+    set now [expr {max(abs([dict get $offset slow]), abs([dict get $offset fast]))}]
+    set best_score $now
+    set best_action ""
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp "^clk_${tile}_delay\\d+$" [$inst getName]]} continue
+      set delays [cell_delays $inst]
+      set score [expr {max(abs([dict get $offset slow] - [dict get $delays slow]), abs([dict get $offset fast] - [dict get $delays fast]))}]
+      if {$score < $best_score - $trim_gain} {
+        set best_score $score
+        set best_action [list remove $inst]
+      }
+    }
+    if {$buffer_delay ne ""} {
+      set score [expr {max(abs([dict get $offset slow] + [dict get $buffer_delay slow]), abs([dict get $offset fast] + [dict get $buffer_delay fast]))}]
+      if {$score < $best_score - $trim_gain} {
+        set best_score $score
+        set best_action [list add]
+      }
+    }
+    set change "none"
+    if {[lindex $best_action 0] eq "remove"} {
+      set inst [lindex $best_action 1]
+      set change "removed [$inst getName] ([[$inst getMaster] getName])"
+      bypass_cell $inst
+      incr trimmed
+    } elseif {[lindex $best_action 0] eq "add"} {
+      set head_input [[chain_head $iterm] findITerm A]
+      lassign [iterm_center $head_input] x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [[$head_input getNet] getName] \
+        -load_pins [iterm_name $head_input] -location [list $x $y] \
+        -buffer_name clk_${tile}_trim -net_name clk_${tile}_trim_net
+      clock_net_of $head_input
+      set change "added clk_${tile}_trim (sg13g2_buf_2)"
+      incr trimmed
+    }
+    puts $report [format "%-8s %10.3f %10.3f  %s, expected worse offset %.3f" $tile \
+      [dict get $offset slow] [dict get $offset fast] $change $best_score]
+  }
+  close $report
+  puts "eco: tile clock branch, $trimmed changes"
 }
