@@ -32,7 +32,7 @@ OWN_OPENROAD  := openroad -no_init -no_splash -exit -threads 4
 export TILE_NETLIST TOP_NETLIST TILE_SPEF_DIR TOP_SPEF_DIR TILE_DB TOP_DB
 
 .PHONY: own-checks own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew \
-        own-checks-fail
+        own-antenna-strict own-checks-fail
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -41,10 +41,11 @@ export TILE_NETLIST TOP_NETLIST TILE_SPEF_DIR TOP_SPEF_DIR TILE_DB TOP_DB
 # The checks run from this file alone, so each pipe sets its own pipefail.
 own-checks:
 	failed=0; \
-	for check in own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew; do \
+	for check in own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew \
+	             own-antenna-strict; do \
 	  $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own checks: $$failed of 5 failed"; \
+	echo "own checks: $$failed of 6 failed"; \
 	[ $$failed -eq 0 ]
 
 own-flat-timing:
@@ -69,6 +70,11 @@ own-current-density:
 own-clock-slew:
 	mkdir -p $(OWN_CHECKS)
 	set -o pipefail; FLAT_OUT=$(OWN_CHECKS)/clock_slew $(OWN_STA) scripts/clock_slew.tcl 2>&1 | tee $(OWN_CHECKS)/clock_slew.log
+
+own-antenna-strict:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; scripts/antenna_strict.sh $(BUILD)/ddm_top/6_final.gds ddm_top $(OWN_CHECKS)/antenna_strict 2>&1 \
+	  | tee $(OWN_CHECKS)/antenna_strict.log
 
 # ----------------------------------------------------------------------------
 # Failure cases
@@ -111,6 +117,13 @@ own-checks-fail:
 	  $(OWN_STA) scripts/clock_slew.tcl,^FAIL slew/tile/func/slow)
 	$(call expect_failure,clock_slew_no_limit,CLOCK_SLEW_SDC_DIR=$(CASES)/own_checks_clock_slew/block_missing \
 	  $(OWN_STA) scripts/clock_slew.tcl,no set_max_transition -clock_path .* for ddm_top)
+	$(PYTHON_EXE) $(CASES)/antenna_strict/make_bad_gds.py $(OWN_FAIL)/antenna_strict > $(OWN_FAIL)/antenna_strict_cases.log
+	$(call expect_failure,antenna_strict,scripts/antenna_strict.sh $(OWN_FAIL)/antenna_strict/large_plate.gds antenna_plate \
+	  $(OWN_FAIL)/antenna_strict/large_plate,^FAIL antenna/strict 1 gate over the ratio)
+	$(call expect_failure,antenna_strict_diode_above,scripts/antenna_strict.sh $(OWN_FAIL)/antenna_strict/diode_above.gds \
+	  antenna_plate $(OWN_FAIL)/antenna_strict/diode_above,^FAIL antenna/strict 1 gate over the ratio)
+	scripts/antenna_strict.sh $(OWN_FAIL)/antenna_strict/small_plate.gds antenna_plate $(OWN_FAIL)/antenna_strict/small_plate \
+	  > $(OWN_FAIL)/antenna_strict_small_plate.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

@@ -27,11 +27,67 @@ proc net_pins {} {
   return $pins
 }
 
-set before [net_pins]
-set before_places [dict create]
-foreach inst [$block getInsts] {
-  dict set before_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc inst_places {} {
+  global block
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
 }
+
+# Only new and changed cells move in legalisation.
+proc legalize_changed {before_places} {
+  global block
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      set key [$inst getName]
+      if {[dict exists $before_places $key] && [dict get $before_places $key] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The router does not take the old wires as they stand: routed again around
+# them, the block gave over 200,000 shorts and spacing markers. Every signal
+# wire is removed and the whole design is routed again on the kept guides.
+proc reroute_all {} {
+  global block build_dir plan level
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  puts "eco: $removed wires removed"
+  global_route -end_incremental -congestion_report_file [file join $build_dir reports 10_eco.congestion.rpt]
+
+  set drc_report [file join $build_dir reports 10_eco.drc.rpt]
+  set_routing_layers -signal Metal2-$plan(top_layer,$level) -clock Metal2-$plan(top_layer,$level)
+  detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
+
+  # Up to five rounds: at the block, two rounds went from 11 nets to 3 and
+  # then 1, which sign-off then failed (clean-2).
+  set antenna_report [file join $build_dir reports 10_eco.antenna.rpt]
+  set antenna_rounds 5
+  for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $antenna_report]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 3
+    detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
+  }
+  set antenna_left [check_antennas -report_file $antenna_report]
+  puts "eco: antenna repair, $round rounds, $antenna_left nets over the ratio left"
+}
+
+set before [net_pins]
+set before_places [inst_places]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -43,6 +99,11 @@ if {$level eq "ddm_top"} {
   source [file join $project_dir flow ddm_top sram_clock.tcl]
   source [file join $project_dir flow ddm_top tile_clock.tcl]
   trim_tile_branch [file join $build_dir reports 10_eco.tile_clock.rpt]
+
+  # New nets have no extracted wires here, so repair sees them as short. At
+  # the block it split a 9-load net behind a sg13g2_buf_1, which then drove
+  # 0.29 pF at 1.84 ns of slew once routed (clean-3, setup -1.304 ns).
+  set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 }
 repair_design_margins
 
@@ -102,44 +163,17 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $delay_cells hold delay cells"
 
-# Only new and changed cells move in legalisation.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    set key [$inst getName]
-    if {[dict exists $before_places $key] && [dict get $before_places $key] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before_places
 
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
-# The router does not take the old wires as they stand: routed again around
-# them, the block gave over 200,000 shorts and spacing markers. Once anything
-# has changed, every signal wire is removed and the whole design is routed
-# again on the kept guides.
 set changed {}
 dict for {name entries} [net_pins] {
   if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
   lappend changed $name
 }
-set rerouted 0
-if {[llength $changed]} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: [llength $changed] nets changed, $rerouted wires removed"
+puts "eco: [llength $changed] nets changed"
 
 # Extraction drops the router's minimum-area patches from the database in
 # memory (sign-off's routing and drc checks then found 9,084 Metal2 areas
@@ -151,27 +185,33 @@ if {![llength $changed]} {
   report_stage 10_eco
   exit
 }
-global_route -end_incremental -congestion_report_file [file join $build_dir reports 10_eco.congestion.rpt]
-
-if {[llength $changed]} {
-  set drc_report [file join $build_dir reports 10_eco.drc.rpt]
-  set_routing_layers -signal Metal2-$plan(top_layer,$level) -clock Metal2-$plan(top_layer,$level)
-  detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
-
-  set antenna_report [file join $build_dir reports 10_eco.antenna.rpt]
-  # Up to five rounds: at the block, two rounds went from 11 nets to 3 and
-  # then 1, which sign-off then failed (clean-2).
-  set antenna_rounds 5
-  for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $antenna_report]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 3
-    detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
-  }
-  set antenna_left [check_antennas -report_file $antenna_report]
-  puts "eco: antenna repair, $round rounds, $antenna_left nets over the ratio left"
-}
+reroute_all
 check_supplies
 check_constraints
 
 write_db [stage_file 10_eco]
 read_extracted_parasitics 10_eco
+
+# ----------------------------------------------------------------------------
+# Second round
+# ----------------------------------------------------------------------------
+# Where the reroute left a miss, a second round sizes cells on the new
+# extraction, without new buffers for setup, whose nets it could not see,
+# then repairs hold and routes again.
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+puts [format "eco: after the reroute, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+  set before_places [inst_places]
+  global_route -start_incremental
+  repair_design_margins
+  repair_timing -setup -setup_margin $plan(eco_setup_margin) -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin $plan(eco_hold_margin)
+  legalize_changed $before_places
+  reroute_all
+  check_supplies
+  write_db [stage_file 10_eco]
+  read_extracted_parasitics 10_eco
+  puts [format "eco: after the second round, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 report_stage 10_eco
