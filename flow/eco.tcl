@@ -100,10 +100,14 @@ if {$level eq "ddm_top"} {
   source [file join $project_dir flow ddm_top tile_clock.tcl]
   trim_tile_branch [file join $build_dir reports 10_eco.tile_clock.rpt]
 
-  # New nets have no extracted wires here, so repair sees them as short. At
-  # the block it split a 9-load net behind a sg13g2_buf_1, which then drove
-  # 0.29 pF at 1.84 ns of slew once routed (clean-3, setup -1.304 ns).
-  set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+  # New nets have no extracted wires here, so repair sees them as short and
+  # takes the smallest buffer. At the block it split a 9-load net behind a
+  # sg13g2_buf_1 (clean-3), and with that barred, behind a
+  # sg13g2_dlygate4sd3_1 (clean-4), each then driving 0.2 to 0.3 pF at 1.2
+  # to 1.9 ns of slew once routed. Delay cells come back for hold repair.
+  set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
+  set delay_cells  [get_lib_cells {*/sg13g2_dlygate*}]
+  set_dont_use $weak_buffers
 }
 repair_design_margins
 
@@ -142,6 +146,9 @@ foreach inst [$block getInsts] {
 puts "eco: $sram_buffers SRAM outputs buffered"
 
 repair_timing -setup -setup_margin $plan(eco_setup_margin)
+if {$level eq "ddm_top"} {
+  unset_dont_use $delay_cells
+}
 repair_timing -hold -hold_margin $plan(eco_hold_margin)
 
 # Hold misses that repair leaves (RSZ-0064, at the tiles' drain outputs) get
@@ -204,8 +211,14 @@ puts [format "eco: after the reroute, setup %.3f ns, hold %.3f ns" $setup_slack 
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   set before_places [inst_places]
   global_route -start_incremental
+  if {$level eq "ddm_top"} {
+    set_dont_use $weak_buffers
+  }
   repair_design_margins
   repair_timing -setup -setup_margin $plan(eco_setup_margin) -skip_buffering -skip_gate_cloning
+  if {$level eq "ddm_top"} {
+    unset_dont_use $delay_cells
+  }
   repair_timing -hold -hold_margin $plan(eco_hold_margin)
   legalize_changed $before_places
   reroute_all
