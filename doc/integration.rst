@@ -16,10 +16,16 @@ specular point. Each copy's ``sample_out_*`` drives the next copy's
 block on the configuration ring. The behaviour of every port is given in the
 Camphor-DDM interface (sections 1 and 6) and is not repeated here.
 
-The block is not signed off. Its sign-off fails on one antenna net, and the
-flat setup check, the block's clock slew and the balance of the tiles' clock
-pins are also open, so the views of section 9 come from a layout that is not
-signed off.
+The block is not signed off. The layout of clean-2, from which most figures
+here are read, failed sign-off on one antenna net, flat setup, the block's
+clock slew and the balance of the tiles' clock pins. clean-5 rebuilt the
+block from its clock tree stage with repeaters counted round the macros, a
+branch of its own for the tiles' reset, a trim of the tile clock branch and
+two ECO rounds. Its sign-off (signoff-top-8) passes every check but the clock
+skew at one port register (0.586 ns against 0.5 ns, section 4.1). The figures
+that clean-5 changed are given in sections 4.1, 4.4 and 8 with its run names;
+the others stand as read from clean-2. The views of section 9 come from a
+layout that is not signed off.
 
 The figures in this document come from the runs listed in the following
 table, and each figure names its run.
@@ -40,6 +46,11 @@ handoff-1            both      views written by ``make handoff`` from clean-2,
 release-tile-1       ddm_tile  release bars of sign-off on clean-2, SIGNOFF PASS,
                                28 passed
 release-top-1        ddm_top   release bars of sign-off on clean-2
+clean-5              both      ``make signoff`` from the repair stage of each level
+                               on the tree and routing of clean-3 (commit d8e366e)
+signoff-top-8        ddm_top   sign-off of the clean-5 block, SIGNOFF FAIL on port
+                               skew only
+own-checks-8         both      the project's own checks on clean-5
 scan-shift-4         both      scan shift simulation of every chain
 scan-reset-1         ddm_top   RTL case ``scan_reset``, reset after scan shift,
                                seeds 11 to 13
@@ -246,11 +257,17 @@ from the mean at the slow corner and 0.147 ns at the fast one, and the
 
 The transition limit on the clock paths is 0.230 ns on every clock of both
 levels (specification, section 7). The tile meets it, with its worst clock
-pin at 0.170 ns at the slow corner. The block does not: 14 clock pins are over
-the limit at the slow corner, the worst at 0.438 ns on
-``clock_repeater_383802/A`` (own-checks-6). The tree stage chains each far
-load of a tree net from its driver, so the first repeater of each chain
-stands about 400 um from the driver. This is open (section 1).
+pin at 0.170 ns at the slow corner. The block met it on clean-4 for the first time,
+with its worst clock pin at 0.224 ns at the slow corner on
+``clk_sram_column3_14068/A`` (own-checks-7), after 14 pins over it on clean-2
+(0.438 ns, own-checks-6). The tree stage now measures each tree wire round
+the macros and chains the far loads with repeaters at most 400 um apart.
+
+One port register misses sign-off's port skew on clean-5:
+``u_stream/gen_entry[0].entry[31]`` takes its clock at 3.725 ns against the
+port registers' mean of 3.139 ns at the slow corner, 0.586 ns apart against
+0.5 ns (signoff-top-8). Its branch runs through two repeaters that the tree
+stage added after the tree builder had balanced the branch. This is open.
 
 4.2 ``clk`` between neighbouring correlators
 --------------------------------------------
@@ -335,14 +352,18 @@ tile, all modes and corners                       +0.381        +0.043        si
 block, all modes and corners                      +0.109        +0.059        signoff-top-6
 flat, ``func``                                    -0.202 slow   +0.059 fast   own-checks-6
 flat, ``shift``                                   +6.618 slow   +0.059 fast   own-checks-6
+block, all modes and corners, clean-5             +0.278        +0.049        signoff-top-8
+flat, ``func``, clean-5                           +0.278 slow   +0.049 fast   own-checks-8
 ================================================  ============  ============  ==============
 
-The flat setup check fails at the slow corner on the compute reset from
-``u_control/u_compute_reset_sync/stage2`` into ``u_tile2``, a recovery
-check. The block delivers ``rst_n`` to ``u_tile2`` at 7.66 ns, and the
-tile's own reset tree then misses by 0.202 ns (own-checks-6). Each level
-passes alone, so the tile's input budget on ``rst_n`` is looser than what the
-block delivers, and the item is open. Each corner reads the SRAM Liberty of its own corner, so no
+On clean-2 the flat setup check failed at the slow corner on the compute
+reset from ``u_control/u_compute_reset_sync/stage2`` into ``u_tile2``, a
+recovery check: the block delivered ``rst_n`` at 7.66 ns through placement's
+fanout tree, and its slow edge cost the tile's input buffer more than the
+tile's view allows for (own-checks-6). The block now feeds the four tile
+``rst_n`` pins by a branch of ``sg13g2_buf_8`` cells of its own, its last
+buffer beside each pin, and the reset path into the tiles no longer binds
+(own-checks-7, own-checks-8). Each corner reads the SRAM Liberty of its own corner, so no
 timing figure here rests on a typical-only SRAM model. The kit's only fast
 SRAM view is at -55 C, and the flat run reads it with the cells' fast corner
 at -40 C.
@@ -494,9 +515,12 @@ GDS                 the tile                                      the block with
                                                                   and SRAMs merged in
 ==================  ============================================  ============================================
 
-The failing antenna net came out of the full reroute of the last ECO, after
-its antenna repair, whose own check passed it. It is the only check that
-fails in signoff-top-6. The release bars of sign-off passed for the tile
+The antenna net that failed in signoff-top-6 came out of the full reroute
+of the last ECO. The ECO's antenna repair now runs up to five rounds, and
+signoff-top-8 finds no antenna net. The project's strict antenna deck,
+which holds metal below a diode's level to the ratio, finds 8 gates at
+cumulative ratios of 200.01 to 206.80 against 200 on clean-5, six of them
+SRAM input gates of ``u_sram_i2``; this is open. The release bars of sign-off passed for the tile
 (release-tile-1, 28 passed).
 
 The chip's fill must add metal and active density fill over the block, and

@@ -1,5 +1,5 @@
 Run antenna-strict-1: antenna ratios at the tile edges
-=====================================================
+======================================================
 
 1. Cause
 --------

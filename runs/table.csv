@@ -92,3 +92,20 @@ scan-reset-1,2026-12-25,ddm_top,bench,,,,,,,"+test=scan_reset extra bench, seeds
 release-top-1,2026-12-25,ddm_top,release,0.109,0.000,0.059,,0,581720,"signoff run --release on clean-2: SIGNOFF FAIL, 29 passed, failed antenna (detector_write_data[3])"
 four-state-5,2026-12-25,top,sim,,,,,,,"four_state_sim.sh in clean-2: 6 passed, 0 failed"
 scan-shift-5,2026-12-25,both,sim,,,,,,,"scan_shift_sim.sh on clean-2: 17 passed, 0 failed"
+top-route-10,2026-12-25,ddm_top,grt,0.219,0.000,0.074,0,,,"scratch: tree wires measured round the macros, 294 repeaters on 139 wires, tile reset branch (19 buf_8); a first version with a repeater beside every driver (322) stopped in hold repair with GRT-0232"
+clean-3,2026-12-25,both,signoff,-1.304,-41.694,0.039,0,,,"make signoff at e4e967d from the block's tree stage: tile SIGNOFF PASS; block ECO split a fanout net behind a sg13g2_buf_1 and read setup -1.304 after the reroute; stopped in the block's sign-off"
+signoff-tile-9,2026-12-25,ddm_tile,signoff,0.381,0.000,0.043,,0,408302,"SIGNOFF PASS (28 passed) in clean-3"
+clean-4,2026-12-25,both,signoff,-0.355,,0.043,0,0,594822,"make signoff at 1954b6a from the ECO of each level: ECO with buf_1 and buf_2 barred split fanout nets behind dlygate4sd3_1; second round -0.355"
+signoff-tile-10,2026-12-25,ddm_tile,signoff,0.381,0.000,0.043,,0,408302,"SIGNOFF PASS (28 passed) in clean-4"
+signoff-top-7,2026-12-25,ddm_top,signoff,-0.355,,0.043,,0,594822,"SIGNOFF FAIL in clean-4, run with --record: slack -0.355, port skew 0.594 at u_stream/gen_entry[0].entry[31], antenna only on the stale pending row"
+own-checks-7,2026-12-25,both,own,-0.355,,0.043,,,,"own checks in clean-4: 2 of 6 failed (flat setup -0.355 on the block's own path, strict antenna 8 gates at 200.01 to 206.80); clock slew passes, block 0.224 ns"
+antenna-strict-1,2026-12-25,ddm_top,own,,,,,,,"strict antenna deck on clean-2's GDS: FAIL, 3 gates of one net at 280.46 on Metal3, none at the tile edges; 660 s"
+clean-5,2026-12-25,both,signoff,0.278,0.000,0.049,0,0,594950,"make signoff at d8e366e from the ECO of each level, in a fresh clone over clean-4's stage files: ECO second round +0.278; tile SIGNOFF PASS; block SIGNOFF FAIL on port skew only (and the stale antenna row)"
+signoff-tile-11,2026-12-25,ddm_tile,signoff,0.381,0.000,0.043,,0,408302,"SIGNOFF PASS (27 passed, lock N/A in the clone) in clean-5, run with --record"
+signoff-top-8,2026-12-25,ddm_top,signoff,0.278,0.000,0.049,,0,594950,"SIGNOFF FAIL (27 passed) in clean-5, run with --record: port skew 0.586 ns at u_stream/gen_entry[0].entry[31]; antenna failed only on the stale pending row; 113.5 mW, IR 0.18%"
+release-tile-2,2026-12-25,ddm_tile,release,0.381,0.000,0.043,,0,408302,"signoff run --release on clean-5: SIGNOFF PASS (28 passed)"
+own-checks-8,2026-12-25,both,own,0.278,,0.049,,,,"own checks on clean-5: flat +0.278/+0.049, clock slew block 0.216 ns none over, insertion 3.463/1.442, utilization 53.6%/53.9%, channels 20.16, current density pass; strict antenna fail (antenna-strict-2)"
+antenna-strict-2,2026-12-25,ddm_top,own,,,,,,,"strict antenna deck on clean-5's GDS: FAIL, 8 gates at cumulative 200.01 to 206.80, six SRAM input gates of u_sram_i2"
+scan-shift-6,2026-12-25,both,sim,,,,,,,"scan_shift_sim.sh on clean-5: 17 passed, 0 failed"
+four-state-6,2026-12-25,top,sim,,,,,,,"four_state_sim.sh at d8e366e: 6 passed, 0 failed"
+scan-reset-gate-2,2026-12-25,both,sim,,,,,,,"scan_reset_sim.sh on the final netlists of clean-5: 3 passed, 0 failed"

@@ -10,92 +10,99 @@ each finished 288-cell map on a 32-bit AXI4-Stream port. Four hardened tiles
 specification, the interface, the integration notes and the design review
 are in doc/.
 
-![Routed block](runs/ddm_top_routed.png)
+![Routed block, clean-5](runs/ddm_top_routed.png)
 
 ## Status
 
-The design is not signed off. The tile is: `make signoff` from a clean
-checkout gave SIGNOFF PASS for `ddm_tile` and its release bars pass. The
-block misses one sign-off check (one antenna net) and two of the project's
-own checks, each listed in signoff/pending, so release 1.0 is not declared.
+The design is not signed off. The tile is: `make signoff` gave SIGNOFF PASS
+for `ddm_tile` and its release bars pass. The block's sign-off of the latest
+run passes every check but one, the clock skew at one of its 104 port
+registers (0.586 ns against 0.5 ns), and the project's strict antenna deck
+finds 8 gates just over its ratio. Both stand in signoff/pending, so release
+1.0 is not declared.
 
 RTL freeze: commit c6f19aa (specification, section 1.2). The figures below
-come from one `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` on a clean
-clone with an empty build folder, started at commit 6fae91c (run clean-1),
-with the block's tree fix of 997ede6 taken in before the block's stages
-began, and made again at commit 13a51c6 (run clean-2), which the stamps
-reran from the repair stage of each level. The design inputs of 13a51c6 are
-those of this commit. Run record clean-1 has the stage times: about 48
-minutes for the tile to its views, 55 for the block, 37 for the block's
-sign-off, on 4 threads for the flow and 8 for sign-off; clean-2 took 104
-minutes in all.
+come from run clean-5, `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` at
+commit d8e366e, whose design inputs are those of this commit. clean-5 was
+rerun by the stamps from the repair stage of each level, on the tree and
+routing of clean-3 (commit e4e967d); the whole chain from an empty build was
+last run in clean-1 (commit 6fae91c). Run record clean-1 has the stage
+times: about 48 minutes for the tile to its views, 55 for the block, 37 for
+the block's sign-off, on 4 threads for the flow and 8 for sign-off. clean-5
+took 106 minutes from its start to the end of the block's sign-off: 20 for
+the tile's repair stage, 48 for the block's two ECO rounds, final stage and
+GDS, and 38 for the block's sign-off. Some steps of clean-5 ran beside `make signoff` to save time, as
+run record clean-5 says.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 17,465 cells) | tile-place-3, tile-place-5 |
-| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-6 |
-| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-6 |
+| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-8 |
+| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-8 |
 | Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | v3-top-3 |
 | Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | v2-tile-final |
-| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks) | signoff-tile-8 (clean-2) |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks); **block SIGNOFF FAIL** (29 pass, antenna) | release-tile-1, release-top-1 |
-| Setup and hold, tile | slack not negative | setup +0.381 ns, hold +0.043 ns | signoff-tile-8 |
-| Block sign-off, whole | SIGNOFF PASS | **SIGNOFF FAIL**: 28 of 29 pass, antenna ratio 281.7 (limit 200) on one net | signoff-top-6 (clean-2) |
-| Setup and hold, block | slack not negative | setup +0.109 ns, hold +0.059 ns | signoff-top-6 |
-| Flat setup and hold across the hierarchy | slack not negative | **setup -0.202 ns** (compute reset into u_tile2), hold +0.059 ns | own-checks-6 |
-| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | tile 0.170 ns; **block 0.438 ns, 14 pins over** at slow | own-checks-6 |
-| Tile clock pins against their targets | within 0.10 ns | **+0.081 to +0.158 ns** slow, +0.015 to +0.055 ns fast | clean-2, run record top-route-8 |
-| Utilization, tile and block | 52% (band 50 to 54%) | 53.6% and 53.5% | own-checks-6 |
-| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-8, signoff-top-6 |
-| Channels between tiles | 25 um or less | 20.16 um | own-checks-6 |
-| Clock insertion at the sample ports | 5.1 ns or less | 3.409 ns slow, 1.439 ns fast | own-checks-6 |
-| Static IR drop, tile and block | 2.0% and 1.0% | 0.05% and 0.09% | signoff-tile-8, signoff-top-6 |
-| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-2, run record top-route-8 |
-| Power, block with four tiles | reported | 111.3 mW | signoff-top-6 |
+| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone) | signoff-tile-11 (clean-5) |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks); block not run on clean-5, since its sign-off fails (**SIGNOFF FAIL** on clean-2) | release-tile-2, release-top-1 |
+| Setup and hold, tile | slack not negative | setup +0.381 ns, hold +0.043 ns | signoff-tile-11 |
+| Block sign-off, whole | SIGNOFF PASS | **SIGNOFF FAIL**: 27 pass; port skew 0.586 ns (limit 0.5) at one port register; antenna failed only on the stale pending row of clean-2's net, now removed | signoff-top-8 (clean-5) |
+| Setup and hold, block | slack not negative | setup +0.278 ns, hold +0.049 ns | signoff-top-8 |
+| Flat setup and hold across the hierarchy | slack not negative | setup +0.278 ns, hold +0.049 ns | own-checks-8 |
+| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | tile 0.170 ns, block 0.216 ns at slow, none over | own-checks-8 |
+| Tile clock pins against their targets | within 0.10 ns | -0.036 to +0.025 ns slow, -0.024 to -0.008 ns fast | clean-5, run record clean-5 |
+| Utilization, tile and block | 52% (band 50 to 54%) | 53.6% and 53.9% | own-checks-8 |
+| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-11, signoff-top-8 |
+| Channels between tiles | 25 um or less | 20.16 um | own-checks-8 |
+| Clock insertion at the sample ports | 5.1 ns or less | 3.463 ns slow, 1.442 ns fast | own-checks-8 |
+| Static IR drop, tile and block | 2.0% and 1.0% | 0.05% and 0.18% | signoff-tile-11, signoff-top-8 |
+| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-5, run record top-route-8 |
+| Power, block with four tiles | reported | 113.5 mW | signoff-top-8 |
 | Coverage, lines and branches | 90% | top 100% and 100% (99.8% without the extra bench), tile 100% and 100% | verif-mutants-2 |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | verif-mutants-2 |
-| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists | scan-reset-1, clean-2 |
-| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-5 (clean-2) |
-| Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-5 (clean-2) |
+| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists | scan-reset-1, scan-reset-gate-2 (clean-5) |
+| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-6 (clean-5) |
+| Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-6 (clean-5) |
+| Antenna ratios at the tile and SRAM edges (strict deck) | none over 200 | **8 gates at 200.01 to 206.80** | antenna-strict-2 (clean-5) |
 
 Closed: the specification, the bit-exact model, the RTL of both levels
 (frozen; the ring crossing gained an assertion on the status snapshot's
 hold), both testbenches with coverage and mutants, which CI runs, the
 constraints by mode and level with a clock-path transition limit, the tile
-signed off from a clean checkout with its release bars, the block grid on
-Metal5, TopMetal1 and TopMetal2, stages rebuilt by content stamps, the
-hand-off views with their read-back check (`make handoff`), and the
-integration notes (doc/integration.rst).
+signed off with its release bars, the block grid on Metal5, TopMetal1 and
+TopMetal2, the clock-path slew of both levels, flat timing across the
+hierarchy, the tile clock branch balance, the block's antennas in sign-off,
+stages rebuilt by content stamps, the hand-off views with their read-back
+check (`make handoff`), and the integration notes (doc/integration.rst).
 
 Open, each in signoff/pending with its figure:
 
-- One antenna net of the block (`detector_write_data[3]`, ratio 281.7 against
-  200), left by the ECO's full reroute after its antenna repair.
-- Clock-path slew on 14 block pins (0.438 ns at worst): the tree stage's
-  chains to far loads start 400 um from their driver, and the first repeater
-  belongs beside it.
-- Flat setup of -0.202 ns on the compute reset into `u_tile2`: each level
-  passes alone, so the tile's budget on `rst_n` is looser than what the
-  block delivers.
-- The tile clock pins lie 0.08 to 0.16 ns after their targets at the slow
-  corner; placement estimates miss the branch's long nets by 0.1 to 0.4 ns
-  either way, and a trim after routing is not yet written.
+- Port skew at one block port register,
+  `u_stream/gen_entry[0].entry[31]`, 0.586 ns against 0.5 ns at the slow
+  corner. The tree stage's repeaters went onto a branch that the tree
+  builder had already balanced with delay buffers.
+- The strict antenna deck finds 8 gates at cumulative ratios of 200.01 to
+  206.80 against 200, six of them SRAM input gates of `u_sram_i2`; sign-off's
+  antenna check passes them. The ECO's antenna repair leaves no margin
+  below 200.
 
 Weaknesses seen in the runs:
 
-- The block's release bars (release-top-1) on the layout of clean-2 gave
-  SIGNOFF FAIL, 29 passed, the same antenna net the only failed check.
+- clean-5 reran each level from its repair stage, on the tree and routing of
+  clean-3, and was not made again from an empty build. It ran in a fresh
+  clone over a copy of clean-4's stage files and stamps. Beside
+  `make signoff`, the strict antenna deck, the scan shift and four-state
+  simulations, the scan reset simulation and all own checks but flat timing
+  were started by hand on the same files, and `make signoff` was stopped in
+  its own checks once these had ended (run record clean-5).
+- The block's release bars were not run on clean-5, since its sign-off
+  fails; release-top-1 on clean-2 failed on the antenna net of that layout.
+- The hand-off views (handoff-1) and most figures of doc/integration.rst
+  are from clean-2; the notes give the figures that clean-5 changed.
+- The block's ECO estimates new nets as short, so its first reroute missed
+  setup by 0.184 ns in clean-5, and a second round on the new extraction
+  met it (run record clean-5).
 - The survivor mutant of the status snapshot's enable still survives: the
   mutant check simulates the design without assertions, while the new
   assertion fails 11 of 12 bench runs on the same change made by hand.
-- The first clean run was stopped in the block's sign-off once it had
-  failed (the SRAM output capacitance, fixed in 13a51c6), so its DRC did not
-  finish; clean-2 ran it in full.
-- During hand-off, a `make handoff NUM_CORES=1` call rebuilt the tile's
-  stages up to global route at one thread before it was stopped. They were
-  rebuilt at four threads, synthesis gave a byte-identical netlist at both
-  counts, and the stamps of every later stage came back to the inputs they
-  were built from; the final databases were not touched.
 - Stamps do not hash ORFS's own scripts or the tool binaries.
 
 ## Use
