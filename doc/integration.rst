@@ -540,7 +540,10 @@ The hand-off views are written by ``make handoff`` into
 in the following table. The views of handoff-1 were written from clean-2, and
 its check read all of them back with 31 passed and 0 failed. The block's
 layout in clean-2 is not signed off (section 1), so these views are not
-release views.
+release views. ``make handoff`` rebuilt every view from clean-5 and read all
+31 back (handoff-2), with the block's mean insertion at the 13 sample port
+registers at 3.119 ns slow, 1.940 ns typical and 1.302 ns fast. That layout
+is not signed off either.
 
 ===============  =========================================  ===============================
 View             Files                                      Corners and modes

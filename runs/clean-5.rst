@@ -119,4 +119,7 @@ them.
 
 The port skew at ``u_stream/gen_entry[0].entry[31]`` and the 8 gates of the
 strict antenna deck stand in signoff/pending. The block's release bars were
-not run on clean-5, and the hand-off views were not rebuilt from it.
+not run on clean-5. ``make handoff -j2`` in the clone of clean-5 wrote every
+view of both levels and read all 31 back, 0 failed (handoff-2), with the
+block's mean insertion at the sample port registers at 3.119, 1.940 and
+1.302 ns (slow, typical, fast).

@@ -109,3 +109,4 @@ antenna-strict-2,2026-12-25,ddm_top,own,,,,,,,"strict antenna deck on clean-5's 
 scan-shift-6,2026-12-25,both,sim,,,,,,,"scan_shift_sim.sh on clean-5: 17 passed, 0 failed"
 four-state-6,2026-12-25,top,sim,,,,,,,"four_state_sim.sh at d8e366e: 6 passed, 0 failed"
 scan-reset-gate-2,2026-12-25,both,sim,,,,,,,"scan_reset_sim.sh on the final netlists of clean-5: 3 passed, 0 failed"
+handoff-2,2026-12-25,both,handoff,,,,,,,"make handoff -j2 on clean-5: 31 views read back, 0 failed; block insertion 3.119/1.940/1.302 ns"

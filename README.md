@@ -95,8 +95,9 @@ Weaknesses seen in the runs:
   its own checks once these had ended (run record clean-5).
 - The block's release bars were not run on clean-5, since its sign-off
   fails; release-top-1 on clean-2 failed on the antenna net of that layout.
-- The hand-off views (handoff-1) and most figures of doc/integration.rst
-  are from clean-2; the notes give the figures that clean-5 changed.
+- Most figures of doc/integration.rst are from clean-2; the notes give the
+  figures that clean-5 changed. `make handoff` rebuilt every view from
+  clean-5 and read all 31 back (handoff-2).
 - The block's ECO estimates new nets as short, so its first reroute missed
   setup by 0.184 ns in clean-5, and a second round on the new extraction
   met it (run record clean-5).
