@@ -402,3 +402,111 @@ proc tune_sram_branch {report_file} {
   }
   close $report
 }
+
+# ----------------------------------------------------------------------------
+# Late branches, trimmed after routing
+# ----------------------------------------------------------------------------
+# The tree builder balances a gated branch with delay buffers (delaybuf_*)
+# before the repeaters above and the split of nets over the fanout limit add
+# their own delay to it. In clean-5 that left the stream unit's entries 0
+# and 2 behind u_stream/delaybuf_0_clk, two repeaters each and a sg13g2_buf_4
+# split, 3.725 ns against the registers' mean of 3.139 ns at the slow corner,
+# over sign-off's 0.5 ns for a port register (signoff-top-8), while entry 1
+# of the same unit, with no delay buffer, arrived at 3.42 ns. On the extracted
+# layout, a delay buffer whose registers all arrive more than
+# late_branch_limit after the mean at the slow corner is taken out, where
+# each of them still arrives no more than late_branch_floor before the mean
+# at either corner without it, it drives no macro's clock pin, and its loads
+# stand within late_branch_reach of it, so that its driver's wire grows by
+# no more than that.
+set late_branch_limit 0.25
+set late_branch_floor 0.10
+set late_branch_reach 20.0
+
+# Instance ids of the registers and macros that a cell's outputs reach
+# through buffers, inverters and clock gates
+proc clock_sinks_below {inst registers} {
+  set found_registers {}
+  set macros 0
+  set pending [list $inst]
+  for {set visited 0} {[llength $pending] && $visited < 100000} {incr visited} {
+    set pending [lassign $pending current]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        if {[dict exists $registers [$load_inst getId]]} {
+          lappend found_registers [$load_inst getId]
+        } elseif {[[$load_inst getMaster] isBlock]} {
+          incr macros
+        } else {
+          lappend pending $load_inst
+        }
+      }
+    }
+  }
+  return [list [lsort -unique $found_registers] $macros]
+}
+
+proc trim_late_branches {report_file} {
+  global late_branch_limit late_branch_floor late_branch_reach
+  lassign [::clock_arrival::measure clk] name pins means
+
+  # Each register's arrival from the mean (ns), by corner
+  set offsets {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set offset {}
+    foreach corner {slow fast} {
+      dict set offset $corner [expr {1e9 * ([dict get $corners $corner] - [dict get $means $corner])}]
+    }
+    dict set offsets [[$iterm getInst] getId] $offset
+  }
+
+  set report [open $report_file w]
+  puts $report "# delay buffers of the block's clock tree whose registers all arrive late, on the extracted layout"
+  puts $report [format "%-40s %9s %10s %10s %10s %10s  %s" buffer registers slow_min slow_max fast_min delay_slow change]
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {(^|/)delaybuf_\d+_} [$inst getName]]} continue
+    lassign [clock_sinks_below $inst $offsets] registers macros
+    if {![llength $registers]} continue
+    set slow [lmap id $registers {dict get $offsets $id slow}]
+    set fast [lmap id $registers {dict get $offsets $id fast}]
+    set slow_min [tcl::mathfunc::min {*}$slow]
+    set fast_min [tcl::mathfunc::min {*}$fast]
+    if {$slow_min <= $late_branch_limit} continue
+    set delays [cell_delays $inst]
+
+    set reach 0.0
+    lassign [$inst getLocation] x y
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set reach [expr {max($reach, [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]])}]
+    }
+    if {$macros} {
+      set change "kept: drives $macros macro clock pins"
+    } elseif {$reach > $late_branch_reach} {
+      set change [format "kept: loads %.1f um away" $reach]
+    } elseif {$slow_min - [dict get $delays slow] < -$late_branch_floor || $fast_min - [dict get $delays fast] < -$late_branch_floor} {
+      set change "kept: registers would arrive early"
+    } else {
+      set change "removed"
+    }
+    puts $report [format "%-40s %9d %10.3f %10.3f %10.3f %10.3f  %s" [$inst getName] [llength $registers] \
+      $slow_min [tcl::mathfunc::max {*}$slow] $fast_min [dict get $delays slow] $change]
+    if {$change ne "removed"} continue
+    foreach id $registers {
+      foreach corner {slow fast} {
+        dict set offsets $id $corner [expr {[dict get $offsets $id $corner] - [dict get $delays $corner]}]
+      }
+    }
+    bypass_cell $inst
+    incr removed
+  }
+  close $report
+  puts "eco: late clock branches, $removed delay buffers removed"
+}
