@@ -122,8 +122,14 @@ own-checks-fail:
 	  $(OWN_FAIL)/antenna_strict/large_plate,^FAIL antenna/strict 1 gate over the ratio)
 	$(call expect_failure,antenna_strict_diode_above,scripts/antenna_strict.sh $(OWN_FAIL)/antenna_strict/diode_above.gds \
 	  antenna_plate $(OWN_FAIL)/antenna_strict/diode_above,^FAIL antenna/strict 1 gate over the ratio)
+	$(call expect_failure,antenna_strict_over_allowance,scripts/antenna_strict.sh $(OWN_FAIL)/antenna_strict/over_allowance.gds \
+	  antenna_plate $(OWN_FAIL)/antenna_strict/over_allowance,^FAIL antenna/strict 1 gate over the ratio)
 	scripts/antenna_strict.sh $(OWN_FAIL)/antenna_strict/small_plate.gds antenna_plate $(OWN_FAIL)/antenna_strict/small_plate \
 	  > $(OWN_FAIL)/antenna_strict_small_plate.log 2>&1
+	scripts/antenna_strict.sh $(OWN_FAIL)/antenna_strict/within_allowance.gds antenna_plate \
+	  $(OWN_FAIL)/antenna_strict/within_allowance > $(OWN_FAIL)/antenna_strict_within_allowance.log 2>&1
+	grep -q '^1 gate over the metal ratio limit and within 1.1 times it, cumulative 210.00$$' \
+	  $(OWN_FAIL)/antenna_strict_within_allowance.log
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

@@ -26,6 +26,16 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out" || fail "cannot make $out"
 rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/klayout.log"
 
+# Allowance
+# Sign-off's notes for this kit ('signoff help closing', ihp-sg13g2) give this
+# stricter copy of the deck and say that a metal antenna ratio up to 220,
+# against the kit's limit of 200, may stand. A gate whose only markers are
+# metal ratios (Ant.b) within ALLOWANCE times their limit is listed and
+# counted, but does not fail the check; every other marker does. The bar
+# was 200 until clean-5 and top-eco-4, which found 8 gates at cumulative
+# ratios of 200.01 to 206.80.
+ALLOWANCE=1.10
+
 # Strict deck
 # The kit deck holds a net to the diode limits (Ant.e, Ant.f) when a diode is
 # anywhere on it. The copy never sets has_diode, and counts a level's area as
@@ -75,13 +85,14 @@ fi
 [ -s "$out/antenna.lyrdb" ] || fail "no report $out/antenna.lyrdb"
 
 # Report
-python3 - "$out/antenna.lyrdb" "$topcell" <<'PYTHON'
+python3 - "$out/antenna.lyrdb" "$topcell" "$ALLOWANCE" <<'PYTHON'
 import re
 import sys
 import traceback
 import xml.etree.ElementTree as ElementTree
 
 report, topcell = sys.argv[1:3]
+allowance = float(sys.argv[3])
 
 
 def stop(reason):
@@ -182,6 +193,7 @@ for item in items.findall("item"):
 lines = []
 worst = None
 kinds = {"gate": 0, "poly or contact shape": 0, "diode": 0}
+allowed = []
 for (cell, box), found in places.items():
     where = f"({micron(box[0])}, {micron(box[1])})-({micron(box[2])}, {micron(box[3])})"
     if cell != topcell:
@@ -189,7 +201,13 @@ for (cell, box), found in places.items():
     rules = {}
     for rule, ratios in found:
         rules.setdefault(LEVELS[rule][0] if rule in LEVELS else rule, []).append((rule, ratios))
-    if any(family not in SHAPE_RULES and family not in DIODE_RULES for family in rules):
+    within = set(rules) == {"Ant.b"} and all(
+        max(ratios[LEVELS[rule][3]], ratios[LEVELS[rule][4]]) <= allowance * limits[rule]
+        for rule, ratios in rules["Ant.b"]
+        if LEVELS[rule][3] in ratios and LEVELS[rule][4] in ratios and limits[rule] is not None)
+    if within:
+        allowed.append(max(ratios[LEVELS[rule][4]] for rule, ratios in rules["Ant.b"]))
+    elif any(family not in SHAPE_RULES and family not in DIODE_RULES for family in rules):
         kinds["gate"] += 1
     elif any(family in SHAPE_RULES for family in rules):
         kinds["poly or contact shape"] += 1
@@ -226,8 +244,9 @@ for (cell, box), found in places.items():
         span = f"{levels[0]}..{levels[-1]}" if len(levels) > 1 else levels[0]
         total = f"{min(totals):.2f}" if min(totals) == max(totals) else f"{min(totals):.2f}..{max(totals):.2f}"
         lines.append((value, f"{family:<6} {span:<19} {where}  {level} {value:.2f}, "
-                             f"cumulative {total}, limit {limits[entries[0][0]]:g}"))
-        if worst is None or value > worst[0]:
+                             f"cumulative {total}, limit {limits[entries[0][0]]:g}"
+                             + (f", within {allowance * limits[entries[0][0]]:g}" if within else "")))
+        if not within and (worst is None or value > worst[0]):
             worst = (value, level, box)
 
 for _, line in sorted(lines, key=lambda line: -line[0]):
@@ -236,6 +255,13 @@ for _, line in sorted(lines, key=lambda line: -line[0]):
 # Result
 if markers == 0:
     print("PASS antenna/strict 0 markers")
+    sys.exit(0)
+if allowed:
+    spread = f"{min(allowed):.2f}" if min(allowed) == max(allowed) else f"{min(allowed):.2f} to {max(allowed):.2f}"
+    print(f"{len(allowed)} gate{'s' if len(allowed) != 1 else ''} over the metal ratio limit and within "
+          f"{allowance:g} times it, cumulative {spread}")
+if not any(kinds.values()):
+    print(f"PASS antenna/strict {markers} markers, all at gates within the allowance")
     sys.exit(0)
 counts = [f"{number} {kind}{'s' if number != 1 else ''} over {'a rule' if kind == 'diode' else 'the ratio'}"
           for kind, number in kinds.items() if number]

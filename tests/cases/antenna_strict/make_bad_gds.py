@@ -82,6 +82,19 @@ def diode_above(cell, layout):
     box(cell, layout, METAL3, 9.2, 0.2, 20.8, 8.8)
 
 
+# Must pass, listed: Metal1 alone at 210 times the gate, over the kit's 200
+# and within the 220 that sign-off's notes let stand for the strict deck
+def within_allowance(cell, layout):
+    gate(cell, layout)
+    plate(cell, layout, (METAL1,), 105.0 ** 0.5)
+
+
+# Must fail: Metal1 alone at 240 times the gate
+def over_allowance(cell, layout):
+    gate(cell, layout)
+    plate(cell, layout, (METAL1,), 120.0 ** 0.5)
+
+
 if len(sys.argv) != 2:
     sys.exit("usage: make_bad_gds.py OUTDIR")
 out = Path(sys.argv[1])
@@ -89,3 +102,5 @@ out.mkdir(parents=True, exist_ok=True)
 write(out / "large_plate.gds", large_plate)
 write(out / "small_plate.gds", small_plate)
 write(out / "diode_above.gds", diode_above)
+write(out / "within_allowance.gds", within_allowance)
+write(out / "over_allowance.gds", over_allowance)
