@@ -110,3 +110,5 @@ scan-shift-6,2026-12-25,both,sim,,,,,,,"scan_shift_sim.sh on clean-5: 17 passed,
 four-state-6,2026-12-25,top,sim,,,,,,,"four_state_sim.sh at d8e366e: 6 passed, 0 failed"
 scan-reset-gate-2,2026-12-25,both,sim,,,,,,,"scan_reset_sim.sh on the final netlists of clean-5: 3 passed, 0 failed"
 handoff-2,2026-12-25,both,handoff,,,,,,,"make handoff -j2 on clean-5: 31 views read back, 0 failed; block insertion 3.119/1.940/1.302 ns"
+top-eco-4,2026-12-25,ddm_top,eco,0.336,0.000,0.054,,,,"ECO of 02d2516 on clean-5's routed block: u_stream/delaybuf_0_clk and delaybuf_3_clk taken out (entries 0 and 2 were 0.61 ns late); signoff --only clocks: port skew 0.369 ns slow (was 0.586)"
+antenna-strict-3,2026-12-25,ddm_top,own,,,,,,,"strict antenna deck on top-eco-4's GDS: the same 8 gates at cumulative 200.01 to 206.80 after a 15% margin repair; within the 220 that sign-off's notes allow"
