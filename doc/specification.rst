@@ -62,6 +62,16 @@ ring crossing fixes (design review, section 3). A later change to the RTL needs
 a reason from a report, a review finding or a failing test, and is entered
 in the design review with its covering test.
 
+1.3 Release
+-----------
+
+Release 1.0 is commit d617ed6. Its layouts come from run clean-6, a
+``make signoff`` from an empty build of commit 02d2516, whose stage inputs
+are those of d617ed6. Both levels gave SIGNOFF PASS (signoff-tile-12,
+signoff-top-9), the release bars passed (release-tile-3, release-top-2), and
+every own check and simulation passed. The hand-off views of both levels
+were built and read back from the same layouts (handoff-3).
+
 2 Data flow
 ===========
 

@@ -112,3 +112,16 @@ scan-reset-gate-2,2026-12-25,both,sim,,,,,,,"scan_reset_sim.sh on the final netl
 handoff-2,2026-12-25,both,handoff,,,,,,,"make handoff -j2 on clean-5: 31 views read back, 0 failed; block insertion 3.119/1.940/1.302 ns"
 top-eco-4,2026-12-25,ddm_top,eco,0.336,0.000,0.054,,,,"ECO of 02d2516 on clean-5's routed block: u_stream/delaybuf_0_clk and delaybuf_3_clk taken out (entries 0 and 2 were 0.61 ns late); signoff --only clocks: port skew 0.369 ns slow (was 0.586)"
 antenna-strict-3,2026-12-25,ddm_top,own,,,,,,,"strict antenna deck on top-eco-4's GDS: the same 8 gates at cumulative 200.01 to 206.80 after a 15% margin repair; within the 220 that sign-off's notes allow"
+clean-6,2026-12-25,both,signoff,0.336,0.000,0.054,0,0,594884,"make signoff from a fresh clone of 02d2516 with an empty build (d617ed6 pulled in before the block's sign-off, no stamp changed): 0 steps failed in 3 h 20 min; SIGNOFF PASS at both levels, own checks and simulations pass"
+signoff-tile-12,2026-12-25,ddm_tile,signoff,0.381,0.000,0.043,,0,408302,"SIGNOFF PASS (27 passed) in clean-6, make signoff from an empty build at 02d2516, with --record; 20.93 mW"
+release-tile-3,2026-12-25,ddm_tile,release,0.381,0.000,0.043,,0,408302,"signoff run --release on clean-6: SIGNOFF PASS (28 passed)"
+signoff-top-9,2026-12-25,ddm_top,signoff,0.336,0.000,0.054,,0,594884,"SIGNOFF PASS (29 passed) in clean-6, with --record: port skew 0.369 ns, clock-pin slew 109 ps typ, 113.5 mW, IR 0.18%"
+release-top-2,2026-12-25,ddm_top,release,0.336,0.000,0.054,,0,594884,"signoff run --release on clean-6: SIGNOFF PASS (30 passed)"
+own-checks-9,2026-12-25,both,own,0.306,,0.054,,,,"own checks in clean-6: 0 of 6 failed; flat +0.306/+0.054, clock slew block 0.222 tile 0.170 slow, insertion 3.476/1.445, utilization 53.6%/53.9%, channels 20.16, current density pass, strict antenna pass"
+antenna-strict-4,2026-12-25,ddm_top,own,,,,,,,"strict antenna deck in clean-6: PASS, 8 gates at cumulative 200.01 to 206.80 within the 220 allowance (739 s)"
+four-state-7,2026-12-25,top,sim,,,,,,,"four_state_sim.sh in clean-6: 6 passed, 0 failed"
+scan-shift-7,2026-12-25,both,sim,,,,,,,"scan_shift_sim.sh in clean-6: 17 passed, 0 failed"
+scan-reset-gate-3,2026-12-25,both,sim,,,,,,,"scan_reset_sim.sh on the final netlists of clean-6: 3 passed, 0 failed"
+handoff-3,2026-12-25,both,handoff,,,,,,,"make handoff on clean-6: 31 views read back, 0 failed; block insertion 3.122/1.942/1.303 ns"
+release-top-3,2026-12-25,ddm_top,release,0.336,0.000,0.054,,0,594884,"signoff run --release on clean-6 after make signoff had recorded its figures: SIGNOFF PASS (30 passed)"
+own-checks-fail-3,2026-12-25,both,own,,,,,,,"make own-checks-fail on clean-6: every bad input failed as intended, with the strict antenna cases at 240 (fails) and 210 (passes, listed)"
