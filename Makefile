@@ -70,7 +70,8 @@ top-final:       $(TOP)/6_final.odb $(TOP)/6_final.gds
 # ----------------------------------------------------------------------------
 # Files that each stage reads, with % for the level. The previous stage's
 # stamp is added in the stamp rules below.
-LEVEL_SDC           := constraints/%_func.sdc constraints/%_common.sdc
+# The SDCs source sign-off's helper, so its content is a stage input too.
+LEVEL_SDC           := constraints/%_func.sdc constraints/%_common.sdc /opt/signoff/sdc.tcl
 STAGE_COMMON        := $(COMMON) $(LEVEL_SDC) $(KIT)
 
 SYNTH_INPUTS        := flow/%/config.mk $(RTL) $(LEVEL_SDC)

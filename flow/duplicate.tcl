@@ -126,8 +126,10 @@ foreach entry $candidates {
   set copies [expr {min($plan(dup_max_copies), max(2, int(ceil(double([llength $logic_loads]) / $plan(dup_loads_per_copy)))))}]
   if {[llength $logic_loads] < $copies} continue
 
+  # Buffers go in name order. A handle's text is its address, so sorting
+  # handles gave a different order, and layout, from run to run.
   if {[llength $buffers]} {
-    remove_buffers {*}[lmap buffer [lsort -unique $buffers] {$buffer getName}]
+    remove_buffers {*}[lsort -unique [lmap buffer $buffers {$buffer getName}]]
   }
 
   lassign [center [$inst findITerm Q]] own_x own_y

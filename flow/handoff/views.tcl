@@ -130,7 +130,7 @@ if {$level eq "ddm_top"} {
       lappend pins $pin
     }
   }
-  set pins [lsort -unique $pins]
+  set pins [lsort -unique -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins]
   set registers "sample_in_* and sample_out_* registers"
 } else {
   set pins [dict keys $latencies]
