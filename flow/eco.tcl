@@ -74,22 +74,7 @@ proc reroute_all {} {
   set_routing_layers -signal Metal2-$plan(top_layer,$level) -clock Metal2-$plan(top_layer,$level)
   detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
 
-  # At the block, the strict antenna deck (scripts/antenna_strict.sh) found
-  # 8 gates at cumulative ratios of 200.01 to 208.20 that this check passed
-  # (clean-5), 6 of them SRAM inputs. A first repair there counts the
-  # limit antenna_margin percent lower, and routes again where it added a
-  # diode.
   set antenna_report [file join $build_dir reports 10_eco.antenna.rpt]
-  if {$level eq "ddm_top"} {
-    set antenna_margin 15
-    set cells [llength [$block getInsts]]
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $antenna_margin
-    set added [expr {[llength [$block getInsts]] - $cells}]
-    puts "eco: antenna repair at a $antenna_margin% margin, $added cells added"
-    if {$added} {
-      detailed_route -droute_end_iter $plan(droute_end_iter) -output_drc $drc_report -verbose 1
-    }
-  }
 
   # Up to five rounds: at the block, two rounds went from 11 nets to 3 and
   # then 1, which sign-off then failed (clean-2).
