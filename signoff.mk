@@ -32,7 +32,7 @@ OWN_OPENROAD  := openroad -no_init -no_splash -exit -threads 4
 export TILE_NETLIST TOP_NETLIST TILE_SPEF_DIR TOP_SPEF_DIR TILE_DB TOP_DB
 
 .PHONY: own-checks own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew \
-        own-antenna-strict own-checks-fail
+        own-antenna-strict own-flat-power own-checks-fail
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -42,10 +42,10 @@ export TILE_NETLIST TOP_NETLIST TILE_SPEF_DIR TOP_SPEF_DIR TILE_DB TOP_DB
 own-checks:
 	failed=0; \
 	for check in own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew \
-	             own-antenna-strict; do \
+	             own-antenna-strict own-flat-power; do \
 	  $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own checks: $$failed of 6 failed"; \
+	echo "own checks: $$failed of 7 failed"; \
 	[ $$failed -eq 0 ]
 
 own-flat-timing:
@@ -75,6 +75,11 @@ own-antenna-strict:
 	mkdir -p $(OWN_CHECKS)
 	set -o pipefail; scripts/antenna_strict.sh $(BUILD)/ddm_top/6_final.gds ddm_top $(OWN_CHECKS)/antenna_strict 2>&1 \
 	  | tee $(OWN_CHECKS)/antenna_strict.log
+
+# Power of tiles and block, flat, from a gate-level run of the workload
+own-flat-power:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; scripts/flat_power.sh $(OWN_CHECKS)/flat_power 2>&1 | tee $(OWN_CHECKS)/flat_power.log
 
 # ----------------------------------------------------------------------------
 # Failure cases
@@ -130,6 +135,16 @@ own-checks-fail:
 	  $(OWN_FAIL)/antenna_strict/within_allowance > $(OWN_FAIL)/antenna_strict_within_allowance.log 2>&1
 	grep -q '^1 gate over the metal ratio limit and within 1.1 times it, cumulative 210.00$$' \
 	  $(OWN_FAIL)/antenna_strict_within_allowance.log
+	$(call expect_failure,flat_power_no_netlist,TOP_NETLIST=$(OWN_FAIL)/missing.v scripts/flat_power.sh \
+	  $(OWN_FAIL)/flat_power_no_netlist,^FAIL no TOP_NETLIST)
+	$(call expect_failure,flat_power_replay,python3 scripts/flat_power_record.py compare \
+	  $(CASES)/flat_power/bad_replay/record.txt $(CASES)/flat_power/bad_replay/replay.txt,^FAIL map_tdata)
+	$(call expect_failure,flat_power_window,python3 scripts/flat_power_record.py activity \
+	  $(CASES)/flat_power/bad_window/window.txt $(CASES)/flat_power/bad_window/activity.saif \
+	  $(OWN_FAIL)/flat_power_window.activity,^FAIL SAIF duration)
+	$(call expect_failure,flat_power_annotation,python3 scripts/flat_power_report.py \
+	  --work $(CASES)/flat_power/low_annotation --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --sessions func.typ,^FAIL func.typ: 100 of 1000 pins)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

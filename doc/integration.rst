@@ -457,26 +457,31 @@ through every chain, and its three runs pass (scan-reset-gate-3).
 7 Power
 =======
 
-The power from the sustained workload runs is listed in the following table,
-at the typical corner in ``func``. Activity comes from simulation without
-cell delays, so glitch power is left out.
+The block's power, measured flat over the sustained workload, is listed in
+the following table (run power-baseline-1 on release 1.0's layouts). Each
+tile instance takes its own activity from a gate-level run of the block's
+workload on the final netlists, with extracted parasitics. The SRAMs are
+counted from their accesses times the Liberty's energy per access. In
+``shift`` every chain shifts random bits at 25 MHz. Glitch power is left out.
 
-=====  ========  ===========================  ============  ==========  ==============  ==================  ===========  ===============
-Mode   Level     Workload                     Total (mW)    Clock (mW)  Registers (mW)  Combinational (mW)  Macros (mW)  Run
-=====  ========  ===========================  ============  ==========  ==============  ==================  ===========  ===============
-func   ddm_top   block testbench, workload,   113.5         11.80       10.26           1.86                89.54        signoff-top-9
-                 323.7 us
-func   ddm_tile  tile testbench, arithmetic,  20.93         6.40        10.01           4.51                0            signoff-tile-12
-                 42.5 us
-shift  both      none                         not measured
-=====  ========  ===========================  ============  ==========  ==============  ==================  ===========  ===============
+=====  =============  ==========  ==========  ==========
+Mode   Corner         Block (mW)  Each tile   SRAMs (mW)
+                                  (mW)
+=====  =============  ==========  ==========  ==========
+func   typical        138.6       22.7        23.3
+func   slow           117.0       19.4        19.6
+func   fast           169.2       27.6        29.5
+shift  typical        85.5        14.7        4.9
+shift  slow           71.6        12.3        4.1
+shift  fast           104.0       17.9        6.1
+=====  =============  ==========  ==========  ==========
 
-The block's macro group counts each of the four tiles at the 20.93 mW of the
-tile's run (signoff-tile-12) rather than at its activity in the block's
-workload, so the tiles' 83.7 mW is an estimate. The remaining 5.8 mW of the
-group is the ten SRAMs, by difference. Leakage is below 0.01 mW at both
-levels. The block draws about 95 mA at 1.2 V (signoff-top-9). Power at the
-slow and fast corners has not been measured.
+The block draws about 115 mA at 1.2 V at the typical corner. Leakage is
+0.03 mW at the typical corner and 0.15 mW at the slow one. Sign-off's own
+figure, 113.5 mW (signoff-top-9), counts each tile at the tile's own
+testbench and the SRAMs at the timer's estimate, which squares the duty of
+their tied enables. It is kept for comparison only. Release 1.1 is planned
+to lower the block's figure by at least a tenth.
 
 8 Layout status
 ===============
@@ -509,7 +514,8 @@ the input gates of ``output65``, the buffer that drives ``map_tdata[19]``
 (antenna-strict-4). Sign-off's notes for the kit let a metal ratio of up to
 220 stand on this deck, so all 8 gates lie within that allowance and the
 check passes. The release bars of sign-off pass for the tile
-(release-tile-3, 28 passed) and for the block (release-top-2, 30 passed).
+(release-tile-3, 28 passed) and for the block (release-top-3, 30 passed,
+run after clean-6 had recorded its figures).
 
 The chip's fill must add metal and active density fill over the block, and
 the block's density has not been checked. The tile's LEF carries no antenna
@@ -561,6 +567,6 @@ The following figures and checks have not yet been made by any run.
 
 - The flat ``clk`` insertion at the sample ports at the typical corner.
 - The static IR drop with the straps fed at their ends (section 3.2).
-- Power in ``shift``, and power at the slow and fast corners.
+- Glitch power, and power with the layout's cell delays.
 - Metal and active density.
 - Capture timing, and shifting with the two clocks apart.

@@ -68,7 +68,7 @@ in the design review with its covering test.
 Release 1.0 is commit d617ed6. Its layouts come from run clean-6, a
 ``make signoff`` from an empty build of commit 02d2516, whose stage inputs
 are those of d617ed6. Both levels gave SIGNOFF PASS (signoff-tile-12,
-signoff-top-9), the release bars passed (release-tile-3, release-top-2), and
+signoff-top-9), the release bars passed (release-tile-3, release-top-3), and
 every own check and simulation passed. The hand-off views of both levels
 were built and read back from the same layouts (handoff-3).
 
@@ -594,3 +594,95 @@ corner, and the same value applies at the typical and fast corners.
 
 The only clock crossing is the ring crossing (section 4.4). Its paths are
 bounded by a maximum delay of one compute period and carry no hold check.
+
+8 Power
+=======
+
+8.1 Measurement
+---------------
+
+The block's power is measured flat, by the project's script
+``scripts/flat_power.sh``, on the final netlists of the block and the tiles
+with the stitched parasitics that flat timing reads. The block's testbench
+runs its sustained workload (``+test=workload``) on those netlists, with cell
+models from the typical Liberty, and must pass. Every port change of that run
+is recorded and applied again by a replay bench, which writes the activity of
+every net. The replay's outputs must equal the recorded run's. The window
+covers whole maps 1 to 4 of the workload, 23,808 cycles, in which a strobe
+comes every six cycles, every lag and bin accumulates, both coherent banks
+alternate and maps stream with ``map_tready`` high. Each tile instance takes
+its own activity. At least 95% of the pins, clock pins included, must carry
+an activity.
+
+Each corner and mode is timed in an sta session of its own. In ``shift``
+every chain shifts random bits at 25 MHz. Each SRAM's power is also computed
+from its access counts in the window and the Liberty's energy per access, and
+the block's figure carries the SRAMs from the counts, since the timer takes
+an SRAM's tied enables as independent pins and squares their duty. Glitch
+power is not counted.
+
+8.2 Release 1.0
+---------------
+
+Release 1.0 draws the power listed in the following table over the window,
+with the SRAMs from their counts (run power-baseline-1). The figure at the
+typical corner in ``func``, 138.6 mW, is the reference of release 1.1.
+
+======  ===============  ============  ============
+Mode    Typical (mW)     Slow (mW)     Fast (mW)
+======  ===============  ============  ============
+func    138.6            117.0         169.2
+shift   85.5             71.6          104.0
+======  ===============  ============  ============
+
+At the typical corner in ``func`` the clock trees take 39.3 mW (tiles 27.5,
+block 11.7), the tiles' bin registers 19.5 mW, their drain registers 15.9 mW,
+the rotators 11.7 mW, the lag adders and selects 11.7 mW and the SRAMs
+23.3 mW. Sign-off's block figure is 113.5 mW (signoff-top-9). It is 10% below
+the flat figure at the timer's SRAM power (124.8 mW), because it counts each
+tile at the tile's own run, which ends in 734 cycles without strobes, and the
+SRAMs over the whole run, including power-up.
+
+8.3 Plan of release 1.1
+-----------------------
+
+Release 1.1 must draw at least 10% less than release 1.0 by the same
+measurement, 124.7 mW or less, with every target of release 1.0 held. The
+candidates are listed in the following table, with the saving estimated from
+power-baseline-1 or measured on a trial layout, and their cost.
+
+====  ============================================  ==================  ==============================================
+ID    Change                                        Saving (mW)         Cost and risk
+====  ============================================  ==================  ==============================================
+W1    Drain registers loaded once a block and       12 to 14,           A 72-to-1 read-out multiplexer per drain bit
+      read out through a multiplexer, instead of    estimated from the  in place of the 1,440 shift multiplexers of a
+      shifting 72 times a block. Their clock gates  drain registers'    tile, so area about even. The drained word is
+      then open six cycles a block, not 78.         clock share and     registered after the multiplexer, with the
+                                                    their gated trees   select one cycle ahead, so ``drain_*`` keeps
+                                                                        its timing. The drain order and protocol are
+                                                                        unchanged and checked by the tile's bench.
+W2    Smaller clock buffers at the tiles' leaves    to be measured      Insertion delay, clock-path slew (230 ps) and
+      and trunks, where 1,286 of 1,304 buffers of                       port skew move. Flow change only; frees tile
+      a tile are ``sg13g2_buf_8``.                                      area.
+W3    Bin registers' data held at zero while their  about 6, from a     1,440 two-input gates per tile (+3 points of
+      clock gate is shut.                           trial tile at the   tile utilization, against a band that ends
+                                                    tree stage (run     0.4 points above release 1.0) and clones of
+                                                    power-trial-1)      the bin select. Only with room from W1 or W2.
+W4    Clock gate on the SRAM read registers of the  about 1             A new clock gate, test enable on ``scan_en``,
+      block, opened by the registered read enable.                      enable that follows drains and detector
+                                                                        reads.
+====  ============================================  ==================  ==============================================
+
+Two candidates were set aside. Holding the drain registers' data at zero
+while their gate is shut raised their power on the trial tile
+(power-trial-1), since each opening then toggles the data from zero and
+back. The coherent SRAMs' reads
+are already skipped on a block that opens a bank, and fewer accesses would
+need two blocks summed in the tile, which doubles the drain registers.
+
+Every RTL change keeps both latencies and bit-exactness against the model,
+and is followed by coverage and mutants. An enable that follows the sample
+stream is covered by the stopped-stream bench (``ddm_top_stop_tb``), which
+stops the stream for 6,000 cycles and more across a map's end, a ring update,
+a status read and both resets. Synchronizers, reset synchronizers and the
+ring's compute side stay on ungated ``clk``.

@@ -125,3 +125,6 @@ scan-reset-gate-3,2026-12-25,both,sim,,,,,,,"scan_reset_sim.sh on the final netl
 handoff-3,2026-12-25,both,handoff,,,,,,,"make handoff on clean-6: 31 views read back, 0 failed; block insertion 3.122/1.942/1.303 ns"
 release-top-3,2026-12-25,ddm_top,release,0.336,0.000,0.054,,0,594884,"signoff run --release on clean-6 after make signoff had recorded its figures: SIGNOFF PASS (30 passed)"
 own-checks-fail-3,2026-12-25,both,own,,,,,,,"make own-checks-fail on clean-6: every bad input failed as intended, with the strict antenna cases at 240 (fails) and 210 (passes, listed)"
+repro-1,2026-12-25,ddm_tile,placed,,,,,,,"8_grt repeats byte for byte; placed varies with the buffer removal order of flow/duplicate.tcl (handles sorted as addresses): 16 runs gave 2 databases, order 24 of 32 gives clean-6's; fixed to name order, 7 of 7 runs equal"
+power-baseline-1,2026-12-25,both,power,,,,,,,"flat_power.sh on clean-6: typical func 124.79 mW (sta), 138.56 mW with SRAMs from access counts; slow 117.02, fast 169.16; shift 85.53 / 71.64 / 103.99; 99.49% of pins annotated"
+power-trial-1,2026-12-25,ddm_tile,7_cts,0.283,,0.076,,,433377,"bin and drain data held at zero: 23,951 cells; flat at the tree stage without parasitics 112.53 mW against 116.29 mW (tiles 17.75 against 18.69 mW each); drain part raised power"
