@@ -105,3 +105,52 @@ C2    medium    A compute reset let the status snapshot reload  The snapshot als
                 mirror, so the ring could read a torn or zero                                                   during the reset; the old RTL read zeros at three
                 status.
 ====  ========  ==============================================  ==============================================  ==================================================
+
+4 Release 1.1 power plan review
+===============================
+
+The plan for release 1.1, which measures the block's power at its own
+activity and cuts it by at least a tenth, was read against the requirements,
+the plan, this specification, the RTL and the sign-off configurations in one
+pass by a reviewer who had no part in writing it. The findings in the
+following table were checked and the plan was corrected before any change was
+built. A row whose covering run is still to come says so.
+
+====  ========  ==============================================  ==============================================  ==================================================
+ID    Severity  Failing case                                    Fix                                             Covering test or run
+====  ========  ==============================================  ==============================================  ==================================================
+P1    high      Sign-off's block power counts each tile at the  The target is the flat measurement on the       Flat power baseline ``power-baseline-1`` (window
+                tile run's own activity, whose last few         block's sustained workload, over a window of    over maps 1 to 4 of ``+test=workload``); sign-off's
+                hundred cycles carry no strobes while the       whole maps with strobes every six cycles.       figures recorded beside it with the power settings
+                rotators still clock. Freezing the rotators     Sign-off's figures are recorded beside it with  of release 1.0. The final flat run is still to
+                when idle would show a saving there, four       the power settings unchanged, and no saving is  come.
+                times over in the block's figure, and none in   counted that occurs only outside sustained
+                sustained operation.                            operation.
+P2    high      The two-port SRAMs tie MEN to WEN and to REN.   Each SRAM's power is computed from its access   ``power-baseline-1``, SRAM rows: 2.82 mW for each
+                A timer that takes the ``when`` pins as         count in the window times the Liberty's energy  two-port SRAM from the counts against 1.17 mW from
+                independent squares the duty, so the SRAM       per access, and the block's figure carries the  the timer
+                share is understated and an enable change is    SRAMs from the counts.
+                credited on a square law.
+P3    high      No run gives the tiles' cells activity in the   A gate-level run of the block's workload on     ``power-baseline-1``: each tile instance annotated
+                block's workload, and copying the tile run's    the final netlists of block and tiles, with     from its own activity, 99.49% of pins annotated
+                activity onto the four instances measures       the stitched parasitics of flat timing. Each
+                nothing.                                        tile instance gets its own activity, and the
+                                                                share of annotated pins is checked against
+                                                                95%.
+P4    medium    Sign-off's mutant runs read the RTL without     The status snapshot's surviving mutant stays    Mutant runs of release 1.1, still to come
+                assertions, and the block's bench is locked     listed as a weakness until a release changes
+                for this release, so the status snapshot's      the bench. The target is the mutant bars met,
+                survivor cannot get its better test.            each survivor with its reason.
+P5    high      Every locked bench case drives a strobe every   Synchronizers, reset synchronizers and the      ``ddm_top_stop_tb``, run in coverage and mutants:
+                6 to 13 cycles. An enable that follows the      ring's compute side stay on ungated ``clk``.    stops of 6,000 to 8,000 cycles in four cases
+                sample stream could stall a map's last          Any enable that follows the stream gets an      (``map_end``, ``ring_update``, ``status_read``,
+                detector pass and stream, the ring's pending    extra bench in which the stream stops across a  ``resets``). RTL changes that hold the detector or
+                capture or a synchronizer's release when the    map's end, a ring update, a status read and     the stream to strobes fail three cases, while the
+                stream stops, and no test would see it.         each reset.                                     locked bench passes them.
+====  ========  ==============================================  ==============================================  ==================================================
+
+A map's banks finish only when the first block of the next interval drains,
+31 samples after its epoch (sections 2.5, 2.8 and 2.9). A stop right after a
+map's last sample therefore cannot bring the map out. ``map_end`` stops there
+and checks that no map starts, and stops again after the next dump, where the
+whole map must stream during the stop.

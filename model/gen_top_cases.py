@@ -43,6 +43,12 @@ FLAG_AFTER_UPDATE, FLAG_STEER_AFTER, FLAG_CAPTURE, FLAG_CAPTURE_SHIFT, FLAG_RELA
 FLAG_STATUS_ONLY, FLAG_CLOCKED = 32, 64
 MAP_REQUIRED, MAP_HAS_ALT, MAP_LAST = 1, 2, 1 << 15
 
+# Stream stops: stop table flags, and clk cycles for a status change to reach
+# the ring's copy
+STOP_QUIET, STOP_MAP_DONE, STOP_LAST = 1, 2, 1 << 15
+STATUS_SETTLE   = 300
+RING_CLK        = RING_NS / CLK_NS
+
 # Nominal steering values
 CODE_RATE       = round(0.05 * 2 ** 32)      # 20 samples a chip
 BIN_SPACING     = 8_400_000                  # about 40 kHz a bin
@@ -118,6 +124,13 @@ class Case:
         self.carrier = 0.0
         self.gap_chance = 0.0
 
+        # Stream stops
+        self.folder_name = f"top_{name}"
+        self.stop_case = False
+        self.stops = {}              # file index -> (clk cycles, flags, map record) of the stop before it
+        self.stop_open = None        # the stop before the next sample
+        self.fixed_status = {}       # capture number -> (value, mask) known exactly
+
     # ------------------------------------------------------------------
     # Model state helpers
     # ------------------------------------------------------------------
@@ -169,6 +182,8 @@ class Case:
     def step(self):
         index = self.index
         model = self.main
+        if self.stop_open is not None and self.stop_open["index"] == index:
+            self.stop_open = None
         if model.block_sample == 0 and model.block_index == model.length - 1:
             self.freezes.add(index)
         for action in self.actions.pop(index, []):
@@ -225,7 +240,7 @@ class Case:
             record = dict(cells=entry["cells"], segment=self.segment, required=True,
                           first=self.file_of[entry["first_sample"]],
                           last=self.file_of[entry["last_sample"]],
-                          source=entry, alt=None, group=0)
+                          source=entry, alt=None, group=0, closed=index)
             if alternatives:
                 record["alt"] = alternatives[0]["cells"]
                 record["group"] = self.forked
@@ -411,6 +426,242 @@ class Case:
         return resume
 
     # ------------------------------------------------------------------
+    # Stream stops
+    # ------------------------------------------------------------------
+
+    def stop(self, cycles, quiet=False, map_done=False):
+        """No strobe for cycles clk cycles before the next sample.
+
+        The detector, the stream and both crossings run on their clocks, so
+        whatever was due in that time is done before the next sample, and the
+        schedule moves up by the stop. With quiet, no map may stream in the
+        stop. With map_done, the last sample is the dump that finishes a map's
+        banks, and the map must stream completely in the stop.
+        """
+        index = self.index
+        last = index - 1
+        if last < 0 or self.stop_open is not None or index in self.stops:
+            raise RuntimeError(f"{self.name}: stop before sample {index} overlaps another")
+        for kind, flags, offset, length, param, value, sample in self.ring_events + self.clk_events:
+            if not flags & (FLAG_RELATIVE | FLAG_AFTER_UPDATE) and sample > last:
+                raise RuntimeError(f"{self.name}: event at sample {sample} is placed beyond the stop before {index}")
+        ahead = cycles // 6
+
+        if quiet:
+            for branch in self.branches:
+                if any(entry["done_at"] > last for entry in branch.done_at):
+                    raise RuntimeError(f"{self.name}: a map may stream in the quiet stop before {index}")
+
+        # Maps in flight end in the stop, stop_done clk cycles after the last strobe at the latest
+        for branch in self.branches:
+            for entry in branch.done_at:
+                if entry["done_at"] == HELD:
+                    continue
+                entry["stop_done"] = 6 * (entry["done_at"] - last)
+                entry["done_at"] = max(index, entry["done_at"] - ahead)
+                entry["stream_from"] = min(entry["done_at"], max(last, entry["stream_from"] - ahead))
+
+        closing = None
+        if map_done:
+            found = [record for record in self.entries if record["closed"] == last]
+            if len(found) != 1 or found[0]["source"].get("stop_done", HELD) > cycles - 6:
+                raise RuntimeError(f"{self.name}: no map ends and streams in the stop before {index}")
+            closing = found[0]
+            closing["in_stop"] = True
+
+        # Pending sets and the ring move up
+        moved = {}
+        for position in sorted(self.actions):
+            target = max(index, position - ahead) if position > index else position
+            moved.setdefault(target, []).extend(self.actions[position])
+        self.actions = moved
+        self.pending_windows = [(update, max(index, pending - ahead) if pending > index else pending)
+                                for update, pending in self.pending_windows]
+        ring_idle = self.ring_free <= index
+        quiet_ring = max(0, math.ceil((self.last_update + ring_cycles_to_samples(UPDATE_QUIET + 1) - last)
+                                      * 6 / RING_CLK))
+        if self.ring_free > index:
+            self.ring_free = max(index, self.ring_free - ahead)
+        self.last_update -= ahead
+
+        self.stops[index] = (cycles, STOP_QUIET if quiet else 0, closing)
+        self.stop_open = dict(index=index, cycles=cycles, ring_idle=ring_idle, ring=0, quiet=quiet_ring,
+                              released=-2, update=None, capture=0, reset_until=0,
+                              settle=6 * STATUS_WINDOW,
+                              clk=sum(event[2] + 1 for event in self.clk_events
+                                      if event[6] == last and not event[1] & FLAG_AFTER_UPDATE))
+
+    def open_stop(self):
+        if self.stop_open is None or self.stop_open["index"] != self.index:
+            raise RuntimeError(f"{self.name}: no stop before sample {self.index}")
+        return self.stop_open
+
+    def stop_ring_event(self, kind, offset, duration, flags=0, length=0, param=0):
+        """A ring event in the open stop, offset ring cycles after the one before."""
+        stop = self.open_stop()
+        if not stop["ring_idle"]:
+            raise RuntimeError(f"{self.name}: ring busy at the stop before {stop['index']}")
+        start = stop["ring"] + offset
+        if start < stop["released"] + 2:
+            raise RuntimeError(f"{self.name}: ring event inside the ring reset release")
+        if kind == EV_SHIFT and start < stop["quiet"]:
+            raise RuntimeError(f"{self.name}: shift within {UPDATE_QUIET} ring cycles of an update")
+        stop["ring"] = start + duration
+        if (stop["ring"] + 2) * RING_CLK > stop["cycles"] - 12:
+            raise RuntimeError(f"{self.name}: ring event runs past the stop before {stop['index']}")
+        self.ring_event(kind, sample=stop["index"] - 1, flags=flags, offset=offset, length=length, param=param)
+        self.ring_free = max(self.ring_free, stop["index"])
+        return start
+
+    def stop_clk_event(self, kind, offset, flags=0, length=0, param=0, value=0):
+        """A clock event in the open stop, offset clk cycles after the one before."""
+        stop = self.open_stop()
+        if offset >> 16:
+            raise RuntimeError(f"{self.name}: clock event offset {offset} too large")
+        fired = stop["clk"] + offset
+        stop["clk"] = fired + 1
+        self.clk_event(kind, sample=stop["index"] - 1, flags=flags, offset=offset, length=length,
+                       param=param, value=value)
+        return fired
+
+    def shift_in_stop(self, config, offset=2):
+        self.ring_words.append(config.ring_word(self.rng.getrandbits(STATUS_BITS) | 1))
+        self.stop_ring_event(EV_SHIFT, offset, RING_BITS, param=len(self.ring_words) - 1)
+        self.chain = config
+
+    def update_in_stop(self, offset=2):
+        """Commit the chain in the stop. The set is pending before the next
+        sample: a commit waits 12 ring cycles at most, and the crossing takes
+        12 more."""
+        stop = self.open_stop()
+        start = self.stop_ring_event(EV_UPDATE, offset, 1)
+        pending = (start + 1 + 24 + 2) * RING_CLK + SEND_CYCLES
+        if max(pending, (start + UPDATE_QUIET + 3) * RING_CLK) > stop["cycles"] - 12:
+            raise RuntimeError(f"{self.name}: update too late in the stop before {stop['index']}")
+        stop["quiet"] = start + 1 + UPDATE_QUIET
+        stop["update"] = start
+        self.updates += 1
+        self.committed = self.chain
+        config = self.chain
+        self.at(stop["index"], lambda model: model.set_pending(config))
+        self.last_update = stop["index"] - ring_cycles_to_samples(UPDATE_QUIET + 1)
+
+    def read_status_in_stop(self, offset=2):
+        """Capture and shift out the status part in the stop. Every field is
+        settled by then, so the status is the model's as it stands."""
+        stop = self.open_stop()
+        if len(self.branches) != 1:
+            raise RuntimeError(f"{self.name}: status read in a stop inside a fork")
+        self.ring_words.append(self.rng.getrandbits(RING_BITS))
+        start = self.stop_ring_event(EV_SHIFT, offset, 1 + STATUS_BITS,
+                                     flags=FLAG_CAPTURE | FLAG_STATUS_ONLY, param=len(self.ring_words) - 1)
+        if start * RING_CLK < stop["settle"]:
+            raise RuntimeError(f"{self.name}: status read before the status settles in the stop")
+        stop["capture"] = (start + 3) * RING_CLK
+        value = Config.status_word(**self.main.status())
+        self.fixed_status[len(self.captures)] = (value, (1 << STATUS_BITS) - 1)
+        self.captures.append(stop["index"] - 1)
+        self.chain = None
+
+    def ring_reset_in_stop(self, offset=2, length=4):
+        stop = self.open_stop()
+        if stop["update"] is None:
+            crossed = self.last_update <= stop["index"] - 1 - PENDING_DELAY - stop["cycles"] // 6
+        else:
+            crossed = stop["ring"] + offset >= stop["update"] + 40
+        if not crossed:
+            raise RuntimeError(f"{self.name}: ring reset in the stop may meet a transfer")
+        start = self.stop_ring_event(EV_RING_RST, offset, length, length=length)
+        stop["released"] = start + length
+        stop["quiet"] = 0
+        stop["settle"] = max(stop["settle"], (start + length + 2) * RING_CLK + STATUS_SETTLE)
+        self.chain = Config()
+        self.committed = None
+
+    def compute_reset_in_stop(self, offset, length=16, steer=None):
+        """Compute reset asserted and released in the stop. The next sample
+        is the first after the release, and the set last committed is sent
+        again meanwhile."""
+        stop = self.open_stop()
+        if len(self.branches) != 1:
+            raise RuntimeError(f"{self.name}: compute reset in a stop inside a fork")
+        flags = FLAG_STEER_AFTER if steer is not None else 0
+        fired = self.stop_clk_event(EV_RESET, offset, flags=flags, length=length, param=stop["index"],
+                                    value=(steer or 0) & MASK32)
+        release = fired + length + 1
+        if release + 3 + RELEASE_GAP + 6 > stop["cycles"] or fired < stop["capture"]:
+            raise RuntimeError(f"{self.name}: compute reset does not fit the stop before {stop['index']}")
+        stop["reset_until"] = release + RELEASE_GAP
+        stop["settle"] = max(stop["settle"], release + 3 + STATUS_SETTLE)
+
+        # Maps not surely out before the reset may be cut off
+        for record in self.entries:
+            source = record["source"]
+            if record["segment"] == self.segment and source["done_at"] >= stop["index"] - 2:
+                if source.get("stop_done", HELD) > fired:
+                    record["required"] = False
+                    record["in_stop"] = False
+        self.segment += 1
+        committed = self.committed
+        for branch in self.branches:
+            branch.model.reset()
+            branch.done_at = []
+            if committed is not None:
+                branch.model.set_pending(committed)
+            if steer is not None:
+                branch.model.residual(steer)
+        for position in list(self.actions):
+            if position <= stop["index"]:
+                del self.actions[position]
+
+    def residual_in_stop(self, value, offset):
+        stop = self.open_stop()
+        fired = self.stop_clk_event(EV_RESIDUAL, offset, value=value & MASK32)
+        if fired < stop["reset_until"] or fired + 6 > stop["cycles"]:
+            raise RuntimeError(f"{self.name}: residual outside the stop or inside a reset")
+        for branch in self.branches:
+            branch.model.residual(value)
+
+    def set_tready_in_stop(self, mode, percent=256, offset=0):
+        """Sink change in the stop. A held map then streams within the stop."""
+        stop = self.open_stop()
+        if mode == 2:
+            raise RuntimeError(f"{self.name}: the sink is held only between samples")
+        fired = self.stop_clk_event(EV_TREADY, offset, param=mode, value=percent)
+        self.tready = (mode, percent)
+        done = fired + 6 * self.stream_samples()
+        for branch in self.branches:
+            for entry in branch.done_at:
+                if entry["done_at"] == HELD:
+                    if done > stop["cycles"] - 6:
+                        raise RuntimeError(f"{self.name}: held map does not stream in the stop")
+                    entry["stream_from"] = stop["index"]
+                    entry["done_at"] = stop["index"]
+                    entry["stop_done"] = done
+
+    def advance_to_stream_idle(self):
+        """Feed samples until every map that has ended is surely out."""
+        done = [entry["done_at"] + 1 for entry in self.branches[0].done_at]
+        self.advance(max(done + [self.index]))
+
+    def advance_to_map_close(self):
+        """Feed samples up to the dump that drains the first block after the
+        current map, which opens new banks and starts the detector's last pass."""
+        self.advance_to_map_end()
+        self.advance(self.index + BLOCK_SAMPLES + 1)
+
+    def advance_to_map_end(self):
+        """Feed samples up to the last one of the current map's last interval."""
+        while True:
+            self.advance(self.index + 1)
+            model = self.main
+            if model.block_sample or model.block_index:
+                self.advance(self.index + self.samples_to_interval())
+            current = self.main.current_map
+            if current is not None and current["intervals_ended"] == current["count"] - 1:
+                return
+
+    # ------------------------------------------------------------------
     # Branches for outcomes that the specification leaves open
     # ------------------------------------------------------------------
 
@@ -467,7 +718,7 @@ class Case:
                 raise RuntimeError(f"{self.name}: freeze at {crossed[0]} between update {update} and {pending}")
 
     def write(self, root):
-        folder = os.path.join(root, f"top_{self.name}")
+        folder = os.path.join(root, self.folder_name)
         os.makedirs(folder, exist_ok=True)
         header = f"// generated by model/gen_top_cases.py, case {self.name}, seed {self.seed}\n"
 
@@ -490,7 +741,9 @@ class Case:
 
         cells = []
         info = []
+        slots = {}
         for record in self.entries:
+            slots[id(record)] = len(info)
             for alternative in (record["cells"], record["alt"]):
                 if alternative is None:
                     continue
@@ -506,10 +759,21 @@ class Case:
         dump("map_info.hex", info)
 
         lines = []
-        for index in self.captures:
-            value, mask = self.status_expectation(index)
+        for position, index in enumerate(self.captures):
+            value, mask = self.fixed_status.get(position) or self.status_expectation(index)
             lines.append(f"{(mask << 49 | value):025x}")
         dump("status.hex", lines)
+
+        if self.stop_case:
+            lines = []
+            for index, (cycles, flags, record) in sorted(self.stops.items()):
+                slot = 0
+                if record is not None and record["in_stop"]:
+                    flags |= STOP_MAP_DONE
+                    slot = slots[id(record)]
+                lines.append(f"{flags:04x}{slot:04x}{index:08x}{cycles:08x}")
+            lines.append(f"{STOP_LAST:04x}{0:04x}{0:08x}{0:08x}")
+            dump("stops.hex", lines)
         return folder
 
 
@@ -913,6 +1177,208 @@ def scenario_prn_sweep(case):
     case.finish()
 
 
+# ----------------------------------------------------------------------------
+# Stream stop scenarios
+# ----------------------------------------------------------------------------
+
+STOP_CYCLES      = 6000
+RING_STOP_CYCLES = 8000          # a whole set shifted in and committed
+
+
+def stop_map_end(case):
+    rng = case.rng
+    config = steering_set(rng, BASE_FREQUENCY, code_chip=333, incoherent_count=2, power_shift=1)
+    case.point_signal(31, bin_frequency(BASE_FREQUENCY, 2))
+    start(case, config)
+
+    # A map's banks are finished only when the first block of the next
+    # interval is drained at the dump after it, so nothing streams in a stop
+    # after the map's last sample or before that dump
+    case.advance_to_map_end()
+    case.stop(STOP_CYCLES, quiet=True)
+    case.advance(case.index + BLOCK_SAMPLES)
+    case.stop(STOP_CYCLES, quiet=True)
+
+    # After that dump the detector's last pass and the whole stream fall in
+    # the stop
+    case.advance(case.index + 1)
+    case.stop(STOP_CYCLES, map_done=True)
+
+    # The same under random backpressure
+    case.advance(case.index + 400)
+    case.set_tready(1, 96)
+    case.advance_to_map_close()
+    case.stop(STOP_CYCLES, map_done=True)
+    case.advance(case.index + 10)
+    case.set_tready(0)
+
+    # Stops inside a block, before a dump, before a freeze and before an
+    # epoch
+    case.advance(case.index + 150)
+    case.stop(STOP_CYCLES)
+    case.advance(case.index + BLOCK_SAMPLES - case.main.block_sample)
+    case.stop(STOP_CYCLES)
+    case.advance(case.index + case.samples_to_freeze())
+    case.stop(STOP_CYCLES)
+    case.advance(case.index + 1)
+    case.advance(case.index + case.samples_to_interval())
+    case.stop(STOP_CYCLES)
+
+    # A stop while the map before streams
+    case.advance_to_map_close()
+    case.advance(case.index + 85)
+    case.stop(STOP_CYCLES)
+    case.advance_to_map_close()
+    case.stop(STOP_CYCLES, map_done=True)
+    case.advance(case.index + 200)
+    case.finish()
+
+
+def stop_ring_update(case):
+    rng = case.rng
+    first = steering_set(rng, BASE_FREQUENCY, code_chip=120)
+    case.point_signal(12, bin_frequency(BASE_FREQUENCY, 1))
+    start(case, first)
+    case.advance_to_map_end()
+    case.advance(case.index + 101)
+
+    # A set shifted in and committed in a stop that ends with a freeze sample
+    # is frozen there, with a residual from the same stop, and loads at the
+    # next epoch
+    second = steering_set(rng, bin_frequency(BASE_FREQUENCY, 4), code_chip=640, code_fraction=0x155555,
+                          prn_index=7, length=20, incoherent_count=2, power_shift=2)
+    case.advance(case.index + case.samples_to_freeze())
+    case.stop(RING_STOP_CYCLES)
+    case.shift_in_stop(second, offset=3)
+    case.update_in_stop(offset=2)
+    case.residual_in_stop(0x20000000, offset=300)
+    case.advance(case.index + 1)
+    case.advance(case.index + case.samples_to_interval())
+    case.advance(case.index + 201)
+
+    # A set committed in a stop right after the freeze that took the set
+    # before is frozen one interval later. A stop before the epoch loads
+    # the one frozen.
+    third = steering_set(rng, bin_frequency(BASE_FREQUENCY, 0), code_chip=900, prn_index=20,
+                         incoherent_count=1, power_shift=0)
+    fourth = steering_set(rng, bin_frequency(BASE_FREQUENCY, 3), code_chip=45, code_fraction=0x3FFFFF,
+                          prn_index=30, length=17, incoherent_count=1, power_shift=3)
+    case.shift(third)
+    case.advance(case.ring_free)
+    case.update()
+    case.advance(case.index + case.samples_to_freeze() + 1)
+    case.stop(RING_STOP_CYCLES)
+    case.shift_in_stop(fourth, offset=2)
+    case.update_in_stop(offset=2)
+    case.advance(case.index + case.samples_to_interval())
+    case.stop(STOP_CYCLES)
+    case.advance(case.index + 1)
+    case.advance(case.index + case.samples_to_interval())
+    case.advance(case.index + 1)
+
+    # A stop before a freeze without a pending set: a missed update
+    case.advance(case.index + case.samples_to_freeze())
+    case.stop(STOP_CYCLES)
+    case.advance(case.index + 1 + 2 * 527)
+    case.shift(fourth, capture=True)
+    case.finish()
+
+
+def stop_status_read(case):
+    rng = case.rng
+    config = steering_set(rng, BASE_FREQUENCY, code_chip=505, prn_index=4)
+    case.point_signal(40, bin_frequency(BASE_FREQUENCY, 3))
+    start(case, config)
+
+    # Once the map finished by the last sample has streamed
+    case.advance_to_map_close()
+    case.stop(STOP_CYCLES, map_done=True)
+    case.read_status_in_stop(offset=450)
+
+    # After a freeze sample without a pending set
+    case.advance(case.index + case.samples_to_freeze() + 1)
+    case.stop(STOP_CYCLES)
+    case.read_status_in_stop(offset=400)
+
+    # Sink held from just after a map's end, so that the next map is
+    # dropped; the held one streams in the stop after the read
+    case.advance_to_map_close()
+    case.advance(case.index + 5)
+    case.set_tready(2)
+    case.advance_to_map_close()
+    case.stop(STOP_CYCLES)
+    case.read_status_in_stop(offset=450)
+    case.set_tready_in_stop(0, offset=2500)
+
+    # The next map, from the first interval after the held one
+    case.advance_to_map_close()
+    case.stop(STOP_CYCLES, map_done=True)
+    case.read_status_in_stop(offset=450)
+    case.advance(case.index + 100)
+    case.finish()
+
+
+def stop_resets(case):
+    rng = case.rng
+    config = steering_set(rng, BASE_FREQUENCY, code_chip=710, prn_index=9, power_shift=1)
+    case.point_signal(22, bin_frequency(BASE_FREQUENCY, 5))
+    start(case, config)
+
+    # Compute reset in a stop once the map finished at its start has
+    # streamed. The status reads 0 after the release, and the committed set
+    # is sent again within the stop.
+    case.advance_to_map_close()
+    case.stop(STOP_CYCLES, map_done=True)
+    case.compute_reset_in_stop(offset=2500, length=16, steer=0x0C0FFEE0)
+    case.read_status_in_stop(offset=700)
+    case.advance(case.index + 2 * 496 + 100)
+
+    # Compute reset early in a stop, while that map is still in the detector
+    case.advance_to_map_close()
+    case.stop(STOP_CYCLES)
+    case.compute_reset_in_stop(offset=150, length=40)
+    case.advance(case.index + 2 * 496 + 100)
+
+    # Ring reset in a stop while a set is pending: the compute side keeps it
+    second = steering_set(rng, bin_frequency(BASE_FREQUENCY, 2), code_chip=90, prn_index=21, incoherent_count=2)
+    case.shift(second)
+    case.advance(case.ring_free)
+    while case.samples_to_freeze() < PENDING_DELAY + 80:
+        case.advance(case.index + 40)
+    case.update()
+    case.advance(case.index + PENDING_DELAY + 30)
+    case.stop(STOP_CYCLES)
+    case.ring_reset_in_stop(offset=5, length=4)
+    case.read_status_in_stop(offset=400)
+    case.advance(case.index + 3 * 496)
+
+    # Ring reset, then compute reset in one stop: no set is sent again, so
+    # no map follows until the next update
+    third = steering_set(rng, bin_frequency(BASE_FREQUENCY, 1), code_chip=300, prn_index=2)
+    case.shift(third)
+    case.advance(case.ring_free)
+    case.update()
+    case.advance(case.index + 2 * 496)
+    case.stop(STOP_CYCLES)
+    case.ring_reset_in_stop(offset=5, length=6)
+    case.compute_reset_in_stop(offset=1500, length=16)
+    case.read_status_in_stop(offset=450)
+    case.advance(case.index + 3 * 496)
+    case.shift(third, capture=True)
+    case.advance(case.ring_free)
+    case.update()
+    case.advance(case.index + 3 * 496)
+    case.finish()
+
+
+STOP_SCENARIOS = {
+    "map_end":     (stop_map_end, 21),
+    "ring_update": (stop_ring_update, 22),
+    "status_read": (stop_status_read, 23),
+    "resets":      (stop_resets, 24),
+}
+
+
 SCENARIOS = {
     "workload":          (scenario_workload, 1),
     "steering":          (scenario_steering, 2),
@@ -932,20 +1398,29 @@ SCENARIOS = {
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the top testbench cases.")
-    parser.add_argument("names", nargs="*", default=list(SCENARIOS))
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--out")
     parser.add_argument("--lags", type=int, default=lags_per_tile())
+    parser.add_argument("--stop", action="store_true",
+                        help="stream stop cases, written to tests/cases/stream_stop unless --out is given")
     arguments = parser.parse_args()
-    for name in arguments.names:
-        scenario, seed = SCENARIOS[name]
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    scenarios = STOP_SCENARIOS if arguments.stop else SCENARIOS
+    if arguments.out is None:
+        arguments.out = os.path.join(cases, "stream_stop") if arguments.stop else cases
+    for name in arguments.names or list(scenarios):
+        scenario, seed = scenarios[name]
         case = Case(name, seed, arguments.lags)
+        if arguments.stop:
+            case.folder_name = name
+            case.stop_case = True
         scenario(case)
         folder = case.write(arguments.out)
         print(f"{name}: {case.index} samples, {len(case.entries)} maps, "
               f"{sum(1 for e in case.entries if e['alt'])} with two outcomes, "
               f"{len(case.captures)} captures -> {os.path.relpath(folder)}")
-        for index in case.captures:
-            value, mask = case.status_expectation(index)
+        for position, index in enumerate(case.captures):
+            value, mask = case.fixed_status.get(position) or case.status_expectation(index)
             shown = []
             for name_, offset, width in (("missed", 0, 16), ("overflow", 16, 16), ("maps", 32, 16), ("tracking", 48, 1)):
                 field = (1 << width) - 1

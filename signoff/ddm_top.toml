@@ -101,6 +101,13 @@ plusargs = ["+test=scan_reset +verilator+rand+reset+2 +verilator+seed+11",
             "+test=scan_reset +verilator+rand+reset+2 +verilator+seed+12",
             "+test=scan_reset +verilator+rand+reset+2 +verilator+seed+13"]
 
+# Long stops of the sample stream across a map's end, a ring update, a
+# status read and both resets (design review, P5)
+[[extra_bench]]
+top      = "ddm_top_stop_tb"
+files    = ["tests/cases/stream_stop/ddm_top_stop_tb.sv"]
+plusargs = ["+test=map_end", "+test=ring_update", "+test=status_read", "+test=resets"]
+
 # Coverage
 [[coverage.exclude]]
 module = "ddm_detector"

@@ -29,7 +29,29 @@ freeze: commit c6f19aa (specification, section 1.2).
 clean-6 took 3 hours 20 minutes on 4 threads for the flow and 8 cores for
 each sign-off: 54 minutes for the tile to its views, 79 for the block to its
 GDS, 30 for the block's sign-off, 28 for the own checks and 10 for the
-simulations (run record clean-6). Every figure below comes from clean-6.
+simulations (run record clean-6). Every figure below comes from clean-6,
+except the flat power rows, which come from power-baseline-1 on clean-6's
+layouts.
+
+Release 1.1, which is to cut the block's power by at least a tenth with
+every target of release 1.0 held, is in progress and not yet built. So far
+main holds:
+
+- The flat power measurement (`scripts/flat_power.sh`, an own check) and its
+  baseline on release 1.0 (run power-baseline-1): 138.6 mW at the typical
+  corner in `func` with the SRAMs from their access counts, against sign-off's
+  113.5 mW. The plan and its candidates are in the specification, section
+  8.3; the first trial is run power-trial-1.
+- A fix of the flow's one source of run-to-run variation (run repro-1). The
+  register duplication removed buffers in the order of their Tcl handles,
+  which are addresses, so a second clean build of release 1.0 gave other
+  layouts and failed the block's record check on 2 endpoints. Buffers now go
+  in name order. This changes the layouts of both levels, so main's build no
+  longer gives clean-6's layouts. Release 1.0 stays buildable from d617ed6,
+  where repetition holds only as far as the memory layout repeats.
+- The stopped-stream bench (`ddm_top_stop_tb`, design review P5), which
+  runs in coverage and mutants, and the plan review's rows P1 to P5 in the
+  design review.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -53,7 +75,9 @@ simulations (run record clean-6). Every figure below comes from clean-6.
 | Clock insertion at the sample ports | 5.1 ns or less | 3.476 ns slow, 1.445 ns fast | own-checks-9 |
 | Static IR drop, tile and block | 2.0% and 1.0% | 0.05% and 0.18% | signoff-tile-12, signoff-top-9 |
 | Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-6, run record top-route-8 |
-| Power, block with four tiles | reported | 113.5 mW | signoff-top-9 |
+| Power, block with four tiles, sign-off | reported | 113.5 mW (tiles counted at the tile's own run) | signoff-top-9 |
+| Power, block flat, sustained workload, `func` | release 1.1: 124.7 mW or less at typical | typical 138.6 mW, slow 117.0 mW, fast 169.2 mW (SRAMs from access counts) | power-baseline-1 |
+| Power, block flat, `shift` at 25 MHz | reported | typical 85.5 mW, slow 71.6 mW, fast 104.0 mW | power-baseline-1 |
 | Coverage, lines and branches | 90% | top 100% and 100% (99.8% without the extra bench), tile 100% and 100% | verif-mutants-2 |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | verif-mutants-2 |
 | Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists | scan-reset-1, scan-reset-gate-3 |
@@ -72,7 +96,8 @@ branch balance, antennas in sign-off, stages rebuilt by content stamps, the
 hand-off views with their read-back check (`make handoff`), and the
 integration notes (doc/integration.rst).
 
-Open: nothing stands in signoff/pending.
+Open: release 1.1 (block power at least 10% lower, not yet built). Nothing
+stands in signoff/pending.
 
 Weaknesses seen in the runs:
 
@@ -83,7 +108,8 @@ Weaknesses seen in the runs:
   Sign-off's antenna check passes them. The project's check failed at 200
   until commit d617ed6, which applies the 220 that sign-off's notes let
   stand on this deck. The ECO's repair at a 15% ratio margin did not reach
-  these gates (run record top-eco-4).
+  these gates (run record top-eco-4), and was taken out of the ECO after
+  release 1.0.
 - The block's clock-path slew is 0.222 ns at the slow corner against 0.230
   ns, at the SRAM column buffer `clk_sram_column3_14068`.
 - The block's ECO estimates new nets as short, so its first reroute misses
@@ -98,6 +124,12 @@ Weaknesses seen in the runs:
   recorded its figures (release-top-3). The failing cases of the own checks
   are not part of `make signoff`, and were run after it (own-checks-fail-3).
 - Stamps do not hash ORFS's own scripts or the tool binaries.
+- Sign-off's block power counts each tile at the tile's own run and the
+  timer squares the tied SRAM enables' duty, so its 113.5 mW is 18% below
+  the flat figure with the SRAMs counted (power-baseline-1).
+- Verilator stops with an internal error when the block's bench is built
+  with tracing, so the power measurement records the bench's port changes
+  and traces a replay of them, whose outputs are compared with the bench's.
 
 ## Use
 
@@ -108,14 +140,16 @@ Weaknesses seen in the runs:
 | `make tile-final`, `make top-final` | each level to its final database and GDS (clock tree, global route, detailed route, repair after routing, fill) |
 | `make tile-views` | the tile's LEF and its slow, typical and fast Liberty from the routed tile, one session a view |
 | `make signoff` | both levels to GDS, `signoff run` on each level (the tile's beside the block's flow), the project's own checks, and the scan shift, four-state and scan reset simulations; `SIGNOFF_FLAGS=--record` records the figures, `SIGNOFF_JOBS` sets sign-off's cores (8) |
+| `make own-flat-power` | the block's power, flat, from a gate-level run of the sustained workload on the final netlists, at three corners in `func` and `shift` (about 16 minutes after `make signoff`) |
 | `make handoff` | the hand-off views of both levels into build/handoff/LEVEL/, then each view read back by the tool that consumes it and compared with the final database; `make handoff-fail` shows the check refusing a broken view |
 | `make adopt-stamps` | stamps for existing stage files, dated like each file, without running a stage (once, for results built before the stamps) |
 | `make pictures` | placed and routed layout pictures in runs/ |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan check on a placed level |
 | `python3 model/gen_tile_cases.py`, `python3 model/gen_top_cases.py` | regenerate the testbench cases in tests/cases from the model |
 
-Runs use `NUM_CORES=4` unless it is given, so that placement repeats. build/
-holds every result and is rebuilt from the committed files.
+Runs use `NUM_CORES=4` unless it is given, and a stage repeats at a fixed
+thread count (run repro-1). build/ holds every result and is rebuilt from the
+committed files.
 
 Stages are rebuilt by the content of their inputs, not by file dates. Each
 stage file has a stamp beside it (for example build/ddm_tile/7_cts.odb.stamp)
@@ -130,8 +164,9 @@ the tool binaries are hashed (run record stamps-1).
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator,
-Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), OpenSTA
+(`sta`), Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit
+in `$PDK_ROOT`.
 
 ## Layout
 
