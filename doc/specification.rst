@@ -177,9 +177,11 @@ complex bin registers of 10 bits a component. A partial sum over 31 samples is
 at most 496 in magnitude, so 10 bits are exact.
 
 On a dump sample, each bin's register restarts from the sample's own product
-and its previous value is copied into the bin's drain register. The drain
-registers of the tile then leave one a cycle on ``drain_*`` in lag-major order
-(lag 0 bins 0 to 5, then lag 1, and so on), 6L words in 6L consecutive cycles.
+and its previous value is copied into the bin's drain register, which holds
+it until the next dump. The tile then reads the drain registers out through
+one multiplexer and an output register, one word a cycle on ``drain_*`` in
+lag-major order (lag 0 bins 0 to 5, then lag 1, and so on), 6L words in 6L
+consecutive cycles. Between drains ``drain_*`` hold the last word.
 ``drain_valid`` is first high in tile cycle 11 after the dump sample was on
 ``west_*``, in the cycle after bin 5 of the dump sample is accumulated.
 ``drain_epoch`` is high with every word of a drained block whose first sample
@@ -649,7 +651,9 @@ SRAMs over the whole run, including power-up.
 Release 1.1 must draw at least 10% less than release 1.0 by the same
 measurement, 124.7 mW or less, with every target of release 1.0 held. The
 candidates are listed in the following table, with the saving estimated from
-power-baseline-1 or measured on a trial layout, and their cost.
+power-baseline-1 or measured on a trial layout, and their cost. W1 and W4
+together are estimated at 13 to 15 mW against the 13.9 mW needed, so W2 is
+measured before the target is claimed.
 
 ====  ============================================  ==================  ==============================================
 ID    Change                                        Saving (mW)         Cost and risk
@@ -661,24 +665,28 @@ W1    Drain registers loaded once a block and       12 to 14,           A 72-to-
                                                     their gated trees   select one cycle ahead, so ``drain_*`` keeps
                                                                         its timing. The drain order and protocol are
                                                                         unchanged and checked by the tile's bench.
-W2    Smaller clock buffers at the tiles' leaves    to be measured      Insertion delay, clock-path slew (230 ps) and
-      and trunks, where 1,286 of 1,304 buffers of                       port skew move. Flow change only; frees tile
-      a tile are ``sg13g2_buf_8``.                                      area.
-W3    Bin registers' data held at zero while their  about 6, from a     1,440 two-input gates per tile (+3 points of
-      clock gate is shut.                           trial tile at the   tile utilization, against a band that ends
-                                                    tree stage (run     0.4 points above release 1.0) and clones of
-                                                    power-trial-1)      the bin select. Only with room from W1 or W2.
+W2    Each tile clock buffer sized to its loads:    about 9, from the   Mean insertion 0.37 ns longer (2.33 to 2.70 ns
+      the smallest of ``sg13g2_buf_2``, ``_4`` and  tree and global     at global route), which the block's tile
+      ``_8`` that keeps its loads' slew within      route estimates     branches absorb up to about 0.50 ns. Worst
+      0.15 ns at the slow corner on placement       (run cts-size-1)    clock pin 0.192 ns at global route against
+      estimates. The tree builder had left 1,286                        0.230 ns; the tile's 0.3 ns port skew
+      of a tile's 1,336 clock buffers at                                (0.2496 ns in release 1.0) is seen only once
+      ``sg13g2_buf_8``, most driving three or four                      routed. Flow change only; 4.8% less tile cell
+      registers.                                                        area.
 W4    Clock gate on the SRAM read registers of the  about 1             A new clock gate, test enable on ``scan_en``,
       block, opened by the registered read enable.                      enable that follows drains and detector
                                                                         reads.
 ====  ============================================  ==================  ==============================================
 
-Two candidates were set aside. Holding the drain registers' data at zero
-while their gate is shut raised their power on the trial tile
-(power-trial-1), since each opening then toggles the data from zero and
-back. The coherent SRAMs' reads
-are already skipped on a block that opens a bank, and fewer accesses would
-need two blocks summed in the tile, which doubles the drain registers.
+Three candidates were set aside. Holding the bin registers' data at zero
+while their gate is shut saves about 6 mW on a trial tile (power-trial-1)
+but needs 1,440 two-input gates a tile, 3.4 points of tile utilization,
+while the band leaves 0.4 and W1 and W2 together free at most 1.7 (design
+review, P10). Holding the drain registers' data at zero raised their power
+on the same trial, since each opening then toggles the data from zero and
+back. The coherent SRAMs' reads are already skipped on a block that opens a
+bank, and fewer accesses would need two blocks summed in the tile, which
+doubles the drain registers.
 
 Every RTL change keeps both latencies and bit-exactness against the model,
 and is followed by coverage and mutants. An enable that follows the sample

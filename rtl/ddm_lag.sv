@@ -18,18 +18,13 @@ module ddm_lag
   input  logic [BINS-1:0]      bin_select,
   input  logic                 restart,
 
-  // Drain chain
-  input  logic                 drain_shift,
-  input  logic [PARTIAL_W-1:0] chain_in_i,
-  input  logic [PARTIAL_W-1:0] chain_in_q,
-  output logic [PARTIAL_W-1:0] chain_out_i,
-  output logic [PARTIAL_W-1:0] chain_out_q
+  // Drained block, one word a bin
+  output logic [PARTIAL_W-1:0] drain_i [BINS],
+  output logic [PARTIAL_W-1:0] drain_q [BINS]
 );
 
   logic [PARTIAL_W-1:0] bin_i   [BINS];
   logic [PARTIAL_W-1:0] bin_q   [BINS];
-  logic [PARTIAL_W-1:0] drain_i [BINS];
-  logic [PARTIAL_W-1:0] drain_q [BINS];
 
   // ==========================================================================
   // Despread and add
@@ -68,22 +63,13 @@ module ddm_lag
   // Bin and drain registers
   // ==========================================================================
   // Each bin has its own gated clock. A drain register takes its bin's old
-  // value on the edge that restarts the bin, then shifts toward lag 0.
+  // value on the edge that restarts the bin and holds it for the tile's
+  // read-out.
   for (genvar k = 0; k < BINS; k++) begin : g_bin
     logic [PARTIAL_W-1:0] bin_register_i;
     logic [PARTIAL_W-1:0] bin_register_q;
     logic [PARTIAL_W-1:0] drain_register_i;
     logic [PARTIAL_W-1:0] drain_register_q;
-    logic [PARTIAL_W-1:0] next_i;
-    logic [PARTIAL_W-1:0] next_q;
-
-    if (k == BINS - 1) begin : g_tail
-      assign next_i = chain_in_i;
-      assign next_q = chain_in_q;
-    end else begin : g_inner
-      assign next_i = drain_i[k+1];
-      assign next_q = drain_q[k+1];
-    end
 
     always_ff @(posedge bin_clk[k] or negedge rst_n) begin
       if (!rst_n) begin
@@ -100,8 +86,8 @@ module ddm_lag
         drain_register_i <= '0;
         drain_register_q <= '0;
       end else begin
-        drain_register_i <= drain_shift ? next_i : bin_register_i;
-        drain_register_q <= drain_shift ? next_q : bin_register_q;
+        drain_register_i <= bin_register_i;
+        drain_register_q <= bin_register_q;
       end
     end
 
@@ -110,8 +96,5 @@ module ddm_lag
     assign drain_i[k] = drain_register_i;
     assign drain_q[k] = drain_register_q;
   end
-
-  assign chain_out_i = drain_i[0];
-  assign chain_out_q = drain_q[0];
 
 endmodule

@@ -246,6 +246,7 @@ module ddm_tile
   // The drain starts after bin 5 of the dump sample, in tile cycle 11
   logic                     drain_start;
   logic [DRAIN_COUNT_W-1:0] drain_count;
+  logic [DRAIN_COUNT_W-1:0] drain_select;
 
   assign drain_start = restart & sample_stage[10];
 
@@ -262,12 +263,23 @@ module ddm_tile
     end
   end
 
+  // Word that the output register takes on this edge, one ahead of the word
+  // on drain_*, and 0 between drains
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_select <= '0;
+    end else if (drain_start) begin
+      drain_select <= DRAIN_COUNT_W'(1);
+    end else if (drain_valid) begin
+      drain_select <= (drain_count <= DRAIN_COUNT_W'(1)) ? '0 : drain_select + DRAIN_COUNT_W'(1);
+    end
+  end
+
   // ==========================================================================
   // Bin and drain clock gates
   // ==========================================================================
   // One gate per bin for each rotator half. Bin k loads in tile cycle 5 + k,
-  // its drain register on the same edge of a dump sample and in every drain
-  // cycle.
+  // and its drain register on the same edge of a dump sample only.
   logic [BINS-1:0] bin_select;
   logic [BINS-1:0] drain_enable;
   logic [BINS-1:0] bin_clk_a;
@@ -276,7 +288,7 @@ module ddm_tile
   logic [BINS-1:0] drain_clk_b;
 
   assign bin_select   = sample_stage[10:5];
-  assign drain_enable = ({BINS{restart}} & bin_select) | {BINS{drain_valid}};
+  assign drain_enable = {BINS{restart}} & bin_select;
 
   for (genvar k = 0; k < BINS; k++) begin : g_gate
     ddm_clock_gate u_bin_gate_a (
@@ -311,15 +323,20 @@ module ddm_tile
   // ==========================================================================
   // Lag accumulators
   // ==========================================================================
-  // Lags 0 to L/2 - 1 take rotator A, the rest rotator B. The drain chain runs
-  // from the last lag toward lag 0, whose drain register drives the port.
-  logic [PARTIAL_W-1:0] chain_i_out [LAGS_PER_TILE+1];
-  logic [PARTIAL_W-1:0] chain_q_out [LAGS_PER_TILE+1];
-
-  assign chain_i_out[LAGS_PER_TILE] = '0;
-  assign chain_q_out[LAGS_PER_TILE] = '0;
+  // Lags 0 to L/2 - 1 take rotator A, the rest rotator B. Their drain
+  // registers hold a drained block, which leaves through one multiplexer.
+  logic [PARTIAL_W-1:0] word_i [DRAIN_WORDS];
+  logic [PARTIAL_W-1:0] word_q [DRAIN_WORDS];
 
   for (genvar l = 0; l < LAGS_PER_TILE; l++) begin : g_lag
+    logic [PARTIAL_W-1:0] lag_i [BINS];
+    logic [PARTIAL_W-1:0] lag_q [BINS];
+
+    for (genvar k = 0; k < BINS; k++) begin : g_word
+      assign word_i[l*BINS + k] = lag_i[k];
+      assign word_q[l*BINS + k] = lag_q[k];
+    end
+
     if (l < HALF_LAGS) begin : g_half_a
       ddm_lag u_lag (
         .rst_n       (rst_n),
@@ -330,11 +347,8 @@ module ddm_tile
         .chip        (lag_chip[l]),
         .bin_select  (bin_select),
         .restart     (restart),
-        .drain_shift (drain_valid),
-        .chain_in_i  (chain_i_out[l+1]),
-        .chain_in_q  (chain_q_out[l+1]),
-        .chain_out_i (chain_i_out[l]),
-        .chain_out_q (chain_q_out[l])
+        .drain_i     (lag_i),
+        .drain_q     (lag_q)
       );
     end else begin : g_half_b
       ddm_lag u_lag (
@@ -346,17 +360,29 @@ module ddm_tile
         .chip        (lag_chip[l]),
         .bin_select  (bin_select),
         .restart     (restart),
-        .drain_shift (drain_valid),
-        .chain_in_i  (chain_i_out[l+1]),
-        .chain_in_q  (chain_q_out[l+1]),
-        .chain_out_i (chain_i_out[l]),
-        .chain_out_q (chain_q_out[l])
+        .drain_i     (lag_i),
+        .drain_q     (lag_q)
       );
     end
   end
 
-  assign drain_i = chain_i_out[0];
-  assign drain_q = chain_q_out[0];
+  // Read-out in lag-major order, registered. A select past the last word,
+  // which only a scan load can leave, reads zero.
+  logic [PARTIAL_W-1:0] selected_i;
+  logic [PARTIAL_W-1:0] selected_q;
+
+  assign selected_i = (drain_select < DRAIN_COUNT_W'(DRAIN_WORDS)) ? word_i[drain_select] : '0;
+  assign selected_q = (drain_select < DRAIN_COUNT_W'(DRAIN_WORDS)) ? word_q[drain_select] : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_i <= '0;
+      drain_q <= '0;
+    end else if (drain_start || (drain_valid && drain_count != '0)) begin
+      drain_i <= selected_i;
+      drain_q <= selected_q;
+    end
+  end
 
   // ==========================================================================
   // East register

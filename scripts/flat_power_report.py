@@ -20,8 +20,9 @@ TILES = ["u_tile0", "u_tile1", "u_tile2", "u_tile3"]
 TILE_UNITS = [
     ("rotators", r"^u_rotator_[ab]/"),
     ("lag bin registers", r"^g_lag\[\d+\]\..*bin_register"),
-    ("lag drain registers", r"^g_lag\[\d+\]\..*(next_[iq]|chain_out_[iq])\[\d+\]\$_DFF"),
+    ("lag drain registers", r"^g_lag\[\d+\]\..*(drain_register_[iq]|next_[iq]|chain_out_[iq])\[\d+\]\$_DFF"),
     ("lag adders and selects", r"^g_lag\[\d+\]\."),
+    ("drain read-out", r"^(drain_[iq]|drain_select|selected_[iq])\b"),
     ("code segment", r"^u_code_segment/"),
     ("word store", r"^u_word_store/"),
     ("clock gates", r"^g_gate\["),
@@ -206,6 +207,11 @@ def main():
             groups[group] = groups.get(group, 0.0) + total
         if unknown:
             failed += fail(f"{session}: {unknown} instances not found in the netlists")
+        # A unit that matches nothing means the netlist's names have moved
+        for unit in ["tile " + name for name, _ in TILE_UNITS if name != "drain read-out"] + \
+                    ["block " + name for name, _ in TOP_UNITS]:
+            if unit not in units:
+                failed += fail(f"{session}: no instance of unit '{unit}'")
         result["units"] = units
         result["own_groups"] = groups
         result["tiles"] = tiles
