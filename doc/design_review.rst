@@ -112,9 +112,12 @@ C2    medium    A compute reset let the status snapshot reload  The snapshot als
 The plan for release 1.1, which measures the block's power at its own
 activity and cuts it by at least a tenth, was read against the requirements,
 the plan, this specification, the RTL and the sign-off configurations in one
-pass by a reviewer who had no part in writing it. The findings in the
-following table were checked and the plan was corrected before any change was
-built. A row whose covering run is still to come says so.
+pass by a reviewer who had no part in writing it (P1 to P5). The candidates
+of section 8.3 of the specification, with the drain read-out (W1) built as a
+trial, had the same review in a second pass before they were built (P6 to
+P11), which also ran the trial tile beside release 1.0's in lockstep. The
+findings in the following table were checked and the plan was corrected. A
+row whose covering run is still to come says so.
 
 ====  ========  ==============================================  ==============================================  ==================================================
 ID    Severity  Failing case                                    Fix                                             Covering test or run
@@ -147,6 +150,31 @@ P5    high      Every locked bench case drives a strobe every   Synchronizers, r
                 detector pass and stream, the ring's pending    extra bench in which the stream stops across a  ``resets``). RTL changes that hold the detector or
                 capture or a synchronizer's release when the    map's end, a ring update, a status read and     the stream to strobes fail three cases, while the
                 stream stops, and no test would see it.         each reset.                                     locked bench passes them.
+P6    high      The read-out of W1 connected each lag's drain   Each lag drives arrays of its own, which are    ``scripts/four_state_sim.sh`` on the W1 RTL: 6
+                words as a slice of the tile's word array,      assigned word by word into the tile's array.    passed, 0 failed, where the first form failed to
+                which Icarus refuses, so the four-state check                                                   build
+                could not build.
+P7    low       W1 renames the drain registers, so the flat     The drain register unit also matches the new    ``scripts/flat_power.sh``: a unit with no instance
+                power report would show them at 0 mW and their  names, the read-out is a unit of its own, and   fails the report
+                power under the adders.                         the report fails when a named unit is empty.
+P8    medium    W2 was to be judged against the block's 0.5 ns  W2 is judged against the tile's 0.3 ns port     Sign-off's ``clocks`` check on the W2 tile, still
+                port skew, while the tile's own limit of 0.3 ns skew, and the leaves of the tile's port         to come
+                binds with 50 ps of margin (0.2496 ns in        registers keep their buffers if it is missed.
+                signoff-tile-12), and an earlier change of the
+                tile's leaves broke it (signoff-tile-6).
+P9    medium    ``sg13g2_buf_2`` leaves already gave 160 ps    W2 sizes each clock buffer to its own loads:    The own clock-slew check and sign-off's slew check
+                at the typical corner in this tile              a buffer stays ``sg13g2_buf_2`` only where its  on the W2 tile, still to come; at global route the
+                (tile-route-2), over sign-off's 150 ps and      loads read 0.15 ns or less at the slow corner   worst pin reads 0.192 ns slow, 0.131 ns typical
+                about 246 ps at the slow corner.                on placement estimates, 80 ps under the limit.  (cts-size-1)
+P10   medium    W3 needs 3.4 points of tile utilization, and    W3 is dropped from the plan's saving. The plan  ``scripts/flat_power.sh`` at 124.7 mW or less and
+                W1 and W2 together free at most 1.7 beside the  rests on W1, W2 and W4, with W2 measured        the utilization script at 54% or less on the
+                0.4 that the band leaves.                       before the target is claimed.                   release 1.1 build, still to come
+P11   low       The block balances its tile branches to the     The view's insertion and that bound are stated  The block's tree and ECO tile-clock reports on the
+                insertion of the tile's slow view (1.545 ns),   with W2, and a tile pin more than 0.10 ns off   W2 build, still to come
+                not to the 1.93 ns of section 6. Its insertion  its target is to fail a check.
+                can rise by about 0.50 ns before ``u_tile3``
+                cannot be reached, and nothing fails a pin
+                left off its target.
 ====  ========  ==============================================  ==============================================  ==================================================
 
 A map's banks finish only when the first block of the next interval drains,

@@ -113,6 +113,64 @@ estimate_parasitics -placement
 report_clock_latency > [file join $build_dir reports 7_cts.latency.rpt]
 
 # ----------------------------------------------------------------------------
+# Clock buffer sizes
+# ----------------------------------------------------------------------------
+# The tree builder clusters the sinks of a clock net only above 200 sinks.
+# Below that it ends the H-tree in leaves of three to seven registers, and
+# every buffer of the tree is the root buffer or the largest of the buffer
+# list. Each clock buffer is set to the smallest of plan(cts_size_buffers) and
+# stepped up while one of its loads sees more than plan(cts_size_slew). The
+# tree builder's delay buffers (delaybuf_*) keep their size, because their
+# delay balances the gated trees against the ungated registers.
+proc clock_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+if {$plan(cts_size_slew,$level) ne ""} {
+  set sized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[cell_kind $inst] ne "buffer" || [string match delaybuf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    replace_cell [get_cells [$inst getName]] [lindex $plan(cts_size_buffers) 0]
+    lappend sized $inst
+  }
+
+  # A net whose load cell was replaced reads as a bare pin load to
+  # estimate_parasitics until the constraints are read again, so every
+  # round reads them.
+  set largest [expr {[llength $plan(cts_size_buffers)] - 1}]
+  set rounds 10
+  for {set round 1} {$round <= $rounds} {incr round} {
+    read_constraints func
+    estimate_parasitics -placement
+    set upsized 0
+    foreach inst $sized {
+      set step [lsearch -exact $plan(cts_size_buffers) [[$inst getMaster] getName]]
+      if {$step < $largest && [clock_load_slew $inst] > $plan(cts_size_slew,$level)} {
+        replace_cell [get_cells [$inst getName]] [lindex $plan(cts_size_buffers) [expr {$step + 1}]]
+        incr upsized
+      }
+    }
+    if {!$upsized} break
+  }
+  if {$upsized} {
+    error "clock buffer sizes still changing after $rounds rounds"
+  }
+  set counts {}
+  foreach inst $sized {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  puts "cts: [llength $sized] clock buffers sized in $round rounds, $counts"
+}
+
+# ----------------------------------------------------------------------------
 # Clock leaves with long wires
 # ----------------------------------------------------------------------------
 # Sign-off holds every register clock pin to 150 ps of slew at the typical

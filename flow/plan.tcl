@@ -122,6 +122,17 @@ set plan(cts_leaf_slew,ddm_tile) {}
 set plan(cts_leaf_slew,ddm_top)  0.18
 set plan(cts_leaf_gap)           400.0
 
+# Clock buffer sizes, smallest first, and the slew (ns, slow corner, placement
+# estimates) that each buffer's loads must keep to. As built, 1,286 of the
+# tile's 1,336 clock buffers were sg13g2_buf_8, most driving three or four
+# registers. Sized to 0.15 ns, the tile's clock group fell from 17.3 to
+# 10.6 mW with every clock net at the full rate, its worst clock pin went
+# from 0.176 to 0.177 ns and its mean insertion from 2.15 to 2.43 ns (run
+# cts-size-1). The block's tree has not been tried.
+set plan(cts_size_buffers)       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set plan(cts_size_slew,ddm_tile) 0.15
+set plan(cts_size_slew,ddm_top)  {}
+
 # Slew and capacitance margins (percent of the Liberty limits). The block's
 # long nets around the SRAM rows met the 2.5 ns slew limit with sg13g2_buf_2
 # driving 0.48 pF, 1.3 ns of delay (top-route-2), so the block repairs to half

@@ -50,8 +50,13 @@ main holds:
   longer gives clean-6's layouts. Release 1.0 stays buildable from d617ed6,
   where repetition holds only as far as the memory layout repeats.
 - The stopped-stream bench (`ddm_top_stop_tb`, design review P5), which
-  runs in coverage and mutants, and the plan review's rows P1 to P5 in the
+  runs in coverage and mutants, and the plan reviews' rows P1 to P11 in the
   design review.
+- W1: the tile's drain registers load once a block and leave through a
+  read-out multiplexer instead of shifting 72 times a block (specification,
+  section 2.5). W2: each tile clock buffer is sized to its loads after the
+  tree (run cts-size-1). Neither has been through a routed build or
+  sign-off yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
