@@ -88,7 +88,9 @@ verilator_flags=(--timing -j "$build_jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-
 
 # The traced models compile without optimisation: at -O1 their trace code
 # took over 20 minutes, at -O0 five, and they run for a few minutes only.
-traced_flags=(--trace-saif --prefix Vbench -CFLAGS -O0)
+# Synthesis names many cells with a leading underscore, which Verilator
+# leaves out of a trace unless told.
+traced_flags=(--trace-saif --trace-underscore --prefix Vbench -CFLAGS -O0)
 
 # ----------------------------------------------------------------------------
 # Workload: the bench's sustained run on the final netlists, recorded
