@@ -322,11 +322,17 @@ proc build_sram_branch {} {
   }
 
   # Column buffers sit in the integrator channel, midway between the I row's
-  # pins and the Q row's.
+  # pins and the Q row's. A chain of more than one buffer starts beside the
+  # root: the root that drove the columns' first wires, 392 to 615 um each,
+  # read 0.222 ns of slew at column 3's first buffer at the slow corner
+  # (own-checks-9), against the clock-path limit of 0.230 ns.
   dict for {group members} $groups {
     lassign [mean_position $members] x y
     set net $root_net
     set stops [straight_branch_stops $port_x $port_y $x $y]
+    if {[llength $stops] > 1} {
+      set stops [linsert $stops 0 [list $port_x $port_y]]
+    }
     set stop 0
     foreach point $stops {
       incr stop
