@@ -31,7 +31,7 @@ OWN_OPENROAD  := openroad -no_init -no_splash -exit -threads 4
 
 export TILE_NETLIST TOP_NETLIST TILE_SPEF_DIR TOP_SPEF_DIR TILE_DB TOP_DB
 
-.PHONY: own-checks own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew \
+.PHONY: own-checks own-flat-timing own-clock-insertion own-tile-clock own-utilization own-current-density own-clock-slew \
         own-antenna-strict own-flat-power own-checks-fail
 
 # ----------------------------------------------------------------------------
@@ -41,11 +41,11 @@ export TILE_NETLIST TOP_NETLIST TILE_SPEF_DIR TOP_SPEF_DIR TILE_DB TOP_DB
 # The checks run from this file alone, so each pipe sets its own pipefail.
 own-checks:
 	failed=0; \
-	for check in own-flat-timing own-clock-insertion own-utilization own-current-density own-clock-slew \
-	             own-antenna-strict own-flat-power; do \
+	for check in own-flat-timing own-clock-insertion own-tile-clock own-utilization own-current-density \
+	             own-clock-slew own-antenna-strict own-flat-power; do \
 	  $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own checks: $$failed of 7 failed"; \
+	echo "own checks: $$failed of 8 failed"; \
 	[ $$failed -eq 0 ]
 
 own-flat-timing:
@@ -55,6 +55,11 @@ own-flat-timing:
 own-clock-insertion:
 	mkdir -p $(OWN_CHECKS)
 	set -o pipefail; FLAT_OUT=$(OWN_CHECKS)/clock_insertion $(OWN_STA) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_CHECKS)/clock_insertion.log
+
+own-tile-clock:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; FLAT_OUT=$(OWN_CHECKS)/tile_clock TILE_VIEW_DIR=$(BUILD)/ddm_tile $(OWN_STA) scripts/tile_clock_target.tcl 2>&1 \
+	  | tee $(OWN_CHECKS)/tile_clock.log
 
 own-utilization:
 	mkdir -p $(OWN_CHECKS)
@@ -112,6 +117,8 @@ own-checks-fail:
 	  $(OWN_STA) scripts/flat_timing.tcl,no top netlist)
 	$(call expect_failure,insertion_source_latency,FLAT_OUT=$(OWN_FAIL)/insertion_source_latency \
 	  FLAT_EXTRA_SDC=$(CASES)/own_checks_clock_insertion/source_latency.sdc $(OWN_STA) scripts/clock_insertion.tcl,^FAIL insertion/func/slow)
+	$(call expect_failure,tile_clock_slow_branch,FLAT_OUT=$(OWN_FAIL)/tile_clock_slow_branch TILE_VIEW_DIR=$(BUILD)/ddm_tile \
+	  FLAT_EXTRA_SDC=$(CASES)/own_checks_tile_clock/slow_branch.sdc $(OWN_STA) scripts/tile_clock_target.tcl,^FAIL tile_clock/func/slow u_tile2)
 	$(call expect_failure,utilization_swapped,TILE_DB=$(TOP_DB) $(OWN_OPENROAD) scripts/utilization.tcl,TILE_DB holds ddm_top)
 	$(call expect_failure,current_density,python3 scripts/current_density.py --ir $(CASES)/current_density/over_limit \
 	  --def $(CASES)/current_density/grid.def,^FAIL VDD/Via4)

@@ -169,9 +169,10 @@ P9    medium    ``sg13g2_buf_2`` leaves already gave 160 ps    W2 sizes each clo
 P10   medium    W3 needs 3.4 points of tile utilization, and    W3 is dropped from the plan's saving. The plan  ``scripts/flat_power.sh`` at 124.7 mW or less and
                 W1 and W2 together free at most 1.7 beside the  rests on W1, W2 and W4, with W2 measured        the utilization script at 54% or less on the
                 0.4 that the band leaves.                       before the target is claimed.                   release 1.1 build, still to come
-P11   low       The block balances its tile branches to the     The view's insertion and that bound are stated  The block's tree and ECO tile-clock reports on the
-                insertion of the tile's slow view (1.545 ns),   with W2, and a tile pin more than 0.10 ns off   W2 build, still to come
-                not to the 1.93 ns of section 6. Its insertion  its target is to fail a check.
+P11   low       The block balances its tile branches to the     The view's insertion and that bound are stated  ``scripts/tile_clock_target.tcl`` (own check): 8
+                insertion of the tile's slow view (1.545 ns),   with W2, and a tile pin more than 0.10 ns off   passed on clean-6, offsets as its run record; a
+                not to the 1.93 ns of section 6. Its insertion  its target fails an own check.                  derated branch to ``u_tile2`` fails it. The W2
+                                                                                                                build is still to come
                 can rise by about 0.50 ns before ``u_tile3``
                 cannot be reached, and nothing fails a pin
                 left off its target.

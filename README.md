@@ -73,7 +73,7 @@ main holds:
 | Flat setup and hold across the hierarchy | slack not negative | setup +0.306 ns, hold +0.054 ns | own-checks-9 |
 | Port skew, block | 0.5 ns | 0.369 ns slow | signoff-top-9 |
 | Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | tile 0.170 ns, block 0.222 ns at slow, none over | own-checks-9 |
-| Tile clock pins against their targets | within 0.10 ns | -0.025 to +0.037 ns slow, -0.018 to -0.002 ns fast | clean-6, run record clean-6 |
+| Tile clock pins against their targets | within 0.10 ns | -0.025 to +0.037 ns slow, -0.018 to -0.002 ns fast | clean-6; the same from `make own-tile-clock` on clean-6 |
 | Utilization, tile and block | 52% (band 50 to 54%) | 53.6% and 53.9% | own-checks-9 |
 | Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-12, signoff-top-9 |
 | Channels between tiles | 25 um or less | 20.16 um | own-checks-9 |
