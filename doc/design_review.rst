@@ -96,10 +96,10 @@ there. Each test fails on the RTL before the fix.
 ====  ========  ==============================================  ==============================================  ==================================================
 ID    Severity  Failing case                                    Fix                                             Covering test or run
 ====  ========  ==============================================  ==============================================  ==================================================
-C1    high      A ``ring_update`` during a ring reset committed  The commit is gated by the synchronized ring    ``ddm_top_tb`` ``+test=ring_reset_update``: ring
-                the cleared chain. With a transfer held back    reset, so an update in reset is ignored, as     reset with ``ring_update`` high at six phases
-                by a word send, the compute side then captured  the interface states.                           against ``ring_clk``; the old RTL ran a zero set
-                an all-zero set.                                                                                in three of six trials
+C1    high      A ``ring_update`` during a ring reset           The commit is gated by the synchronized ring    ``ddm_top_tb`` ``+test=ring_reset_update``: ring
+                committed the cleared chain. With a transfer    reset, so an update in reset is ignored, as     reset with ``ring_update`` high at six phases
+                held back by a word send, the compute side      the interface states.                           against ``ring_clk``; the old RTL ran a zero set
+                then captured an all-zero set.                                                                  in three of six trials
 C2    medium    A compute reset let the status snapshot reload  The snapshot also waits for compute-ready, so   ``ddm_top_tb`` ``+test=status_reset``: ``rst_n``
                 while the ring side could be loading its        it holds through the reset.                     at ten offsets across a handshake, status read
                 mirror, so the ring could read a torn or zero                                                   during the reset; the old RTL read zeros at three
@@ -158,11 +158,11 @@ P7    low       W1 renames the drain registers, so the flat     The drain regist
                 power report would show them at 0 mW and their  names, the read-out is a unit of its own, and   fails the report
                 power under the adders.                         the report fails when a named unit is empty.
 P8    medium    W2 was to be judged against the block's 0.5 ns  W2 is judged against the tile's 0.3 ns port     Sign-off's ``clocks`` check on the W2 tile, still
-                port skew, while the tile's own limit of 0.3 ns skew, and the leaves of the tile's port         to come
-                binds with 50 ps of margin (0.2496 ns in        registers keep their buffers if it is missed.
+                port skew, while the tile's own limit of 0.3    skew, and the leaves of the tile's port         to come
+                ns binds with 50 ps of margin (0.2496 ns in     registers keep their buffers if it is missed.
                 signoff-tile-12), and an earlier change of the
                 tile's leaves broke it (signoff-tile-6).
-P9    medium    ``sg13g2_buf_2`` leaves already gave 160 ps    W2 sizes each clock buffer to its own loads:    The own clock-slew check and sign-off's slew check
+P9    medium    ``sg13g2_buf_2`` leaves already gave 160 ps     W2 sizes each clock buffer to its own loads:    The own clock-slew check and sign-off's slew check
                 at the typical corner in this tile              a buffer stays ``sg13g2_buf_2`` only where its  on the W2 tile, still to come; at global route the
                 (tile-route-2), over sign-off's 150 ps and      loads read 0.15 ns or less at the slow corner   worst pin reads 0.192 ns slow, 0.131 ns typical
                 about 246 ps at the slow corner.                on placement estimates, 80 ps under the limit.  (cts-size-1)
@@ -172,8 +172,7 @@ P10   medium    W3 needs 3.4 points of tile utilization, and    W3 is dropped fr
 P11   low       The block balances its tile branches to the     The view's insertion and that bound are stated  ``scripts/tile_clock_target.tcl`` (own check): 8
                 insertion of the tile's slow view (1.545 ns),   with W2, and a tile pin more than 0.10 ns off   passed on clean-6, offsets as its run record; a
                 not to the 1.93 ns of section 6. Its insertion  its target fails an own check.                  derated branch to ``u_tile2`` fails it. The W2
-                                                                                                                build is still to come
-                can rise by about 0.50 ns before ``u_tile3``
+                can rise by about 0.50 ns before ``u_tile3``                                                    build is still to come
                 cannot be reached, and nothing fails a pin
                 left off its target.
 ====  ========  ==============================================  ==============================================  ==================================================

@@ -99,7 +99,7 @@ flat timing             setup +0.278 ns, hold +0.049 ns, every mode     own-chec
 clock slew              pass; block 0.216 ns, tile 0.170 ns at slow     own-checks-8
 clock insertion         3.463 ns slow, 1.442 ns fast (limit 5.1 ns)     own-checks-8
 utilization, channels   53.6% and 53.9%, 20.16 um                       own-checks-8
-current density         pass, every layer of both levels               own-checks-8
+current density         pass, every layer of both levels                own-checks-8
 strict antenna          fail, 8 gates at 200.01 to 206.80               antenna-strict-2
 scan shift              17 passed, 0 failed                             scan-shift-6
 four-state              6 passed, 0 failed                              four-state-6

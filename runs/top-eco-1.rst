@@ -51,15 +51,15 @@ cells resized), 21 setup endpoints (7 cells resized) and 56 hold endpoints
 (56 buffers). The figures are listed in the following table, all from the
 flow's extraction at the slow corner except hold at the fast one.
 
-===========================  ==================  ==================
-Figure                       Before (top-route)  After (top-eco-1)
-===========================  ==================  ==================
-Setup WNS                    -0.929 ns           -0.056 ns
-Recovery WNS                 -0.714 ns (sign-off) +0.153 ns
-Hold WNS, fast               -0.083 ns           +0.017 ns
-Router markers after reroute 0                   0
-Antenna violations           0                   0
-===========================  ==================  ==================
+=============================  ====================  ==================
+Figure                         Before (top-route)    After (top-eco-1)
+=============================  ====================  ==================
+Setup WNS                      -0.929 ns             -0.056 ns
+Recovery WNS                   -0.714 ns (sign-off)  +0.153 ns
+Hold WNS, fast                 -0.083 ns             +0.017 ns
+Router markers after reroute   0                     0
+Antenna violations             0                     0
+=============================  ====================  ==================
 
 Repair reached +0.026 ns on the estimate, and the reroute moved the
 detector's worst path (``stage_slice[3]`` to ``collected_q[6]``, a

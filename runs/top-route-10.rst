@@ -51,12 +51,12 @@ the beside-driver repeater only for drivers of two or more chains, 294
 repeaters were placed and global route passed, as listed in the following
 table.
 
-=====================  ==========  ==========  ==========
+======================  ==========  ==========  ==========
 Stage (top-route-10)    Setup (ns)  Hold, fast  Reset path
-=====================  ==========  ==========  ==========
+======================  ==========  ==========  ==========
 tree, estimated         +0.263      +0.072      +1.749
 global route            +0.219      +0.074      +1.958
-=====================  ==========  ==========  ==========
+======================  ==========  ==========  ==========
 
 4. clean-3
 ----------
