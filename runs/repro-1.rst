@@ -69,7 +69,17 @@ thread count was found in the flow's stage scripts. Every stage takes its
 thread count from ``NUM_CORES``, and runs at 4 threads used at most 8 threads
 of the operating system.
 
-4. Not checked
+4. After the fix
+----------------
+
+Two builds of the tile with the drain read-out and the sized clock buffers
+of release 1.1 ran at different times, from different folders and beside
+different loads: a trial in a worktree of the repository (power-trial-2) and
+the release build r11 (commit 5f31f78). Their synthesized netlists,
+``placed.odb`` and ``7_cts.odb`` are byte-identical (SHA-256 ffc0e00b...,
+7089d8cf... and 55355e94...).
+
+5. Not checked
 --------------
 
 No block stage was run again. The second machine's databases were not
