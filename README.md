@@ -129,6 +129,11 @@ Weaknesses seen in the runs:
   recorded its figures (release-top-3). The failing cases of the own checks
   are not part of `make signoff`, and were run after it (own-checks-fail-3).
 - Stamps do not hash ORFS's own scripts or the tool binaries.
+- Since the fix of repro-1, two builds on this machine give byte-identical
+  tile databases through the tree stage. Another machine of the same kind
+  has not built the fixed flow. If its tools' results differ, its layouts
+  will too, and sign-off's record check, which compares the recorded
+  endpoint counts exactly, fails there while every other check can pass.
 - Sign-off's block power counts each tile at the tile's own run and the
   timer squares the tied SRAM enables' duty, so its 113.5 mW is 18% below
   the flat figure with the SRAMs counted (power-baseline-1).
