@@ -85,6 +85,7 @@ main holds:
 | Power, block flat, `shift` at 25 MHz | reported | typical 85.5 mW, slow 71.6 mW, fast 104.0 mW | power-baseline-1 |
 | Coverage, lines and branches | 90% | top 100% and 100% (99.8% without the extra bench), tile 100% and 100% | verif-mutants-2 |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | verif-mutants-2 |
+| Coverage and mutants, RTL of main (release 1.1 work) | 90%; 26 of 30 and 14 of 20 | top 100% and 100%, 29 and 15; tile 100% and 99.1%, 29 and 19 | verif-mutants-3 |
 | Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists | scan-reset-1, scan-reset-gate-3 |
 | Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-7 |
 | Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-7 |
