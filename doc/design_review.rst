@@ -140,10 +140,10 @@ P3    high      No run gives the tiles' cells activity in the   A gate-level run
                 nothing.                                        tile instance gets its own activity, and the
                                                                 share of annotated pins is checked against
                                                                 95%.
-P4    medium    Sign-off's mutant runs read the RTL without     The status snapshot's surviving mutant stays    Mutant runs of release 1.1, still to come
-                assertions, and the block's bench is locked     listed as a weakness until a release changes
-                for this release, so the status snapshot's      the bench. The target is the mutant bars met,
-                survivor cannot get its better test.            each survivor with its reason.
+P4    medium    Sign-off's mutant runs read the RTL without     The status snapshot's surviving mutant stays    verif-mutants-3: tile 29 of 30 and 19 of 20, top
+                assertions, and the block's bench is locked     listed as a weakness until a release changes    29 of 30 and 15 of 20, each survivor read; the
+                for this release, so the status snapshot's      the bench. The target is the mutant bars met,   read-out enable's survivor is listed beside the
+                survivor cannot get its better test.            each survivor with its reason.                  snapshot's
 P5    high      Every locked bench case drives a strobe every   Synchronizers, reset synchronizers and the      ``ddm_top_stop_tb``, run in coverage and mutants:
                 6 to 13 cycles. An enable that follows the      ring's compute side stay on ungated ``clk``.    stops of 6,000 to 8,000 cycles in four cases
                 sample stream could stall a map's last          Any enable that follows the stream gets an      (``map_end``, ``ring_update``, ``status_read``,
