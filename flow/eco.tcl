@@ -101,16 +101,19 @@ if {$level eq "ddm_top"} {
   source [file join $project_dir flow ddm_top tile_clock.tcl]
   trim_tile_branch [file join $build_dir reports 10_eco.tile_clock.rpt]
   trim_late_branches [file join $build_dir reports 10_eco.late_branches.rpt]
-
-  # New nets have no extracted wires here, so repair sees them as short and
-  # takes the smallest buffer. At the block it split a 9-load net behind a
-  # sg13g2_buf_1 (clean-3), and with that barred, behind a
-  # sg13g2_dlygate4sd3_1 (clean-4), each then driving 0.2 to 0.3 pF at 1.2
-  # to 1.9 ns of slew once routed. Delay cells come back for hold repair.
-  set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
-  set delay_cells  [get_lib_cells {*/sg13g2_dlygate*}]
-  set_dont_use $weak_buffers
 }
+
+# New nets have no extracted wires here, so repair sees them as short and
+# takes the smallest buffer. At the block it split a 9-load net behind a
+# sg13g2_buf_1 (clean-3), and with that barred, behind a
+# sg13g2_dlygate4sd3_1 (clean-4), each then driving 0.2 to 0.3 pF at 1.2
+# to 1.9 ns of slew once routed. In the tile, nets that the routing stage's
+# antenna diodes had taken over the fanout limit went behind sg13g2_buf_1
+# cells, one at 1.16 ns of slew on the drain read-out's select, and setup
+# fell from +0.403 to -0.685 ns (r11). Delay cells come back for hold repair.
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
+set delay_cells  [get_lib_cells {*/sg13g2_dlygate*}]
+set_dont_use $weak_buffers
 repair_design_margins
 
 # An SRAM output over 80% of its 64 fF limit (kit's slow Liberty) gets a
@@ -148,14 +151,12 @@ foreach inst [$block getInsts] {
 puts "eco: $sram_buffers SRAM outputs buffered"
 
 repair_timing -setup -setup_margin $plan(eco_setup_margin)
-if {$level eq "ddm_top"} {
-  unset_dont_use $delay_cells
-}
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $plan(eco_hold_margin)
 
 # Hold misses that repair leaves (RSZ-0064, at the tiles' drain outputs) get
 # a delay cell in front of the endpoint, up to three on one pin.
-set delay_cells 0
+set hold_delays 0
 for {set round 0} {$round < 3} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $plan(eco_hold_margin) -group_path_count 1000 -endpoint_path_count 1]
   if {![llength $ends]} break
@@ -166,11 +167,11 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [[$db_pin getInst] getLocation] x y
     insert_buffer -buffer_cell $plan(eco_delay_cell) -load_pins [get_full_name $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name hold_delay_$delay_cells -net_name hold_delay_net_$delay_cells
-    incr delay_cells
+      -buffer_name hold_delay_$hold_delays -net_name hold_delay_net_$hold_delays
+    incr hold_delays
   }
 }
-puts "eco: $delay_cells hold delay cells"
+puts "eco: $hold_delays hold delay cells"
 
 legalize_changed $before_places
 
@@ -213,14 +214,10 @@ puts [format "eco: after the reroute, setup %.3f ns, hold %.3f ns" $setup_slack 
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   set before_places [inst_places]
   global_route -start_incremental
-  if {$level eq "ddm_top"} {
-    set_dont_use $weak_buffers
-  }
+  set_dont_use $weak_buffers
   repair_design_margins
   repair_timing -setup -setup_margin $plan(eco_setup_margin) -skip_buffering -skip_gate_cloning
-  if {$level eq "ddm_top"} {
-    unset_dont_use $delay_cells
-  }
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $plan(eco_hold_margin)
   legalize_changed $before_places
   reroute_all
