@@ -55,8 +55,15 @@ main holds:
 - W1: the tile's drain registers load once a block and leave through a
   read-out multiplexer instead of shifting 72 times a block (specification,
   section 2.5). W2: each tile clock buffer is sized to its loads after the
-  tree (run cts-size-1). Neither has been through a routed build or
-  sign-off yet.
+  tree (run cts-size-1). At the tree stage, without parasitics, they take
+  the block's flat figure from 116.3 to 90.7 mW (run power-trial-2).
+- The block's SRAM clock branch now starts each column chain beside its
+  root, for the block's clock-path slew (0.222 ns in release 1.0, limit
+  0.230 ns).
+- The first release 1.1 build (run r11) routed the tile at +0.403 ns of
+  setup, and its ECO then fell to -0.685 ns behind weak fan-out buffers. The
+  ECO now bars them at both levels. No release 1.1 layout has been signed
+  off, so none of the targets below has been measured on it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
