@@ -42,6 +42,11 @@ showed the old second round's ``unset_dont_use`` reading the hold delay
 counter instead of the list of delay cells (STA-0122 "cell '0' not found" in
 clean-6), which is fixed in the same commit.
 
+The fixed ECO ran on a copy of r11's routed tile at 4 threads (23 minutes).
+Its repair again split 8 nets, now behind larger buffers, and after the
+reroute setup stood at +0.352 ns and hold at +0.056 ns, so no second round
+ran.
+
 3. Not reached
 --------------
 
