@@ -688,6 +688,11 @@ back. The coherent SRAMs' reads are already skipped on a block that opens a
 bank, and fewer accesses would need two blocks summed in the tile, which
 doubles the drain registers.
 
+W1 and W2 were built first. At the tree stage, without parasitics, they take
+the block's flat figure from 116.3 to 90.7 mW, 22% less (run
+power-trial-2), so W4 was not built. Release 1.1's figure comes from its
+routed and signed-off layouts.
+
 Every RTL change keeps both latencies and bit-exactness against the model,
 and is followed by coverage and mutants. An enable that follows the sample
 stream is covered by the stopped-stream bench (``ddm_top_stop_tb``), which
