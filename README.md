@@ -158,6 +158,7 @@ Weaknesses seen in the runs:
 | `make tile-final`, `make top-final` | each level to its final database and GDS (clock tree, global route, detailed route, repair after routing, fill) |
 | `make tile-views` | the tile's LEF and its slow, typical and fast Liberty from the routed tile, one session a view |
 | `make signoff` | both levels to GDS, `signoff run` on each level (the tile's beside the block's flow), the project's own checks, and the scan shift, four-state and scan reset simulations; `SIGNOFF_FLAGS=--record` records the figures, `SIGNOFF_JOBS` sets sign-off's cores (8) |
+| `make own-tile-clock` | each tile's clock pin against its balance target (the block registers' mean arrival less the tile view's insertion), within 0.10 ns at slow and fast |
 | `make own-flat-power` | the block's power, flat, from a gate-level run of the sustained workload on the final netlists, at three corners in `func` and `shift` (about 16 minutes after `make signoff`) |
 | `make handoff` | the hand-off views of both levels into build/handoff/LEVEL/, then each view read back by the tool that consumes it and compared with the final database; `make handoff-fail` shows the check refusing a broken view |
 | `make adopt-stamps` | stamps for existing stage files, dated like each file, without running a stage (once, for results built before the stamps) |
