@@ -128,9 +128,12 @@ set plan(cts_leaf_gap)           400.0
 # registers. Sized to 0.15 ns, the tile's clock group fell from 17.3 to
 # 10.6 mW with every clock net at the full rate, its worst clock pin went
 # from 0.176 to 0.177 ns and its mean insertion from 2.15 to 2.43 ns (run
-# cts-size-1). The block's tree has not been tried.
+# cts-size-1). Routed and signed off, the sized tile failed port skew: 13
+# ungated registers arrived up to 0.502 ns before the mean at the slow
+# corner, against 0.3 ns (r12). Sizing is off at both levels until the
+# ungated branch is balanced again after it.
 set plan(cts_size_buffers)       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set plan(cts_size_slew,ddm_tile) 0.15
+set plan(cts_size_slew,ddm_tile) {}
 set plan(cts_size_slew,ddm_top)  {}
 
 # Slew and capacitance margins (percent of the Liberty limits). The block's
