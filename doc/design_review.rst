@@ -157,9 +157,9 @@ P6    high      The read-out of W1 connected each lag's drain   Each lag drives 
 P7    low       W1 renames the drain registers, so the flat     The drain register unit also matches the new    ``scripts/flat_power.sh``: a unit with no instance
                 power report would show them at 0 mW and their  names, the read-out is a unit of its own, and   fails the report
                 power under the adders.                         the report fails when a named unit is empty.
-P8    medium    W2 was to be judged against the block's 0.5 ns  W2 is judged against the tile's 0.3 ns port     Sign-off's ``clocks`` check on the W2 tile, still
-                port skew, while the tile's own limit of 0.3    skew, and the leaves of the tile's port         to come
-                ns binds with 50 ps of margin (0.2496 ns in     registers keep their buffers if it is missed.
+P8    medium    W2 was to be judged against the block's 0.5 ns  W2 is judged against the tile's 0.3 ns port     Sign-off's ``clocks`` check on the W2 tile (r12):
+                port skew, while the tile's own limit of 0.3    skew, and the leaves of the tile's port         0.502 ns at the slow corner, failed; W2 is off
+                ns binds with 50 ps of margin (0.2496 ns in     registers keep their buffers if it is missed.   until the ungated branch is balanced after sizing
                 signoff-tile-12), and an earlier change of the
                 tile's leaves broke it (signoff-tile-6).
 P9    medium    ``sg13g2_buf_2`` leaves already gave 160 ps     W2 sizes each clock buffer to its own loads:    The own clock-slew check and sign-off's slew check

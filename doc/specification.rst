@@ -689,9 +689,11 @@ bank, and fewer accesses would need two blocks summed in the tile, which
 doubles the drain registers.
 
 W1 and W2 were built first. At the tree stage, without parasitics, they take
-the block's flat figure from 116.3 to 90.7 mW, 22% less (run
-power-trial-2), so W4 was not built. Release 1.1's figure comes from its
-routed and signed-off layouts.
+the block's flat figure from 116.3 to 90.7 mW, 22% less, and W1 alone to
+94.1 mW, 19% less (run power-trial-2), so W4 was not built. Routed and
+signed off, the tile with W2 failed its 0.3 ns port skew at 0.502 ns (run
+r12), so W2 is off until its ungated branch is balanced again after sizing.
+Release 1.1's figure comes from its routed and signed-off layouts.
 
 Every RTL change keeps both latencies and bit-exactness against the model,
 and is followed by coverage and mutants. An enable that follows the sample

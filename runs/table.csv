@@ -132,3 +132,4 @@ cts-size-1,2026-12-25,ddm_tile,8_grt,0.265,,0.080,,,388648,"clock buffers sized 
 power-trial-2,2026-12-25,both,7_cts,0.256,,0.073,,,397243,"W1 and W2 at the tree stage, flat without parasitics: block 116.28 to 90.74 mW with SRAMs counted (W1 alone 94.13, W2 alone 105.50); tile 18.69 to 12.34 mW"
 verif-mutants-3,2026-12-25,both,rtl,,,,,,,"landing checks on 6996e5e: 6 passed; tile lines 100% branches 99.1%, mutants 29/30 and 19/20; top 100% and 100%, 29/30 and 15/20"
 r11,2026-12-25,ddm_tile,10_eco,-0.685,,0.049,,,400944,"make signoff of f18db00 stopped after the tile: 9_route +0.403 ns, the ECO's fanout repair put sg13g2_buf_1 on antenna-loaded nets (1.156 ns slew on the read-out select); fixed in 943beb2"
+r12,2026-12-26,ddm_tile,signoff,0.352,,0.046,,0,400955,"make signoff of 943beb2 stopped after the tile: SIGNOFF FAIL on clocks only, port skew 0.502 ns slow (13 of 3,835 port registers); 14.76 mW at the tile's run; W2 turned off in afa8fd1"

@@ -62,8 +62,13 @@ main holds:
   0.230 ns).
 - The first release 1.1 build (run r11) routed the tile at +0.403 ns of
   setup, and its ECO then fell to -0.685 ns behind weak fan-out buffers. The
-  ECO now bars them at both levels. No release 1.1 layout has been signed
-  off, so none of the targets below has been measured on it.
+  ECO now bars them at both levels. The second build (run r12) signed off
+  the tile on every check but port skew (0.502 ns at the slow corner
+  against 0.3 ns), which the sized clock buffers had moved, at 14.76 mW
+  against release 1.0's 20.93 mW by sign-off's own figure. W2 is therefore
+  turned off again. A third build with W1 alone (r13) was started and had
+  not finished at this commit. No release 1.1 layout has been signed off, so
+  none of the targets below has been measured on it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
