@@ -162,17 +162,17 @@ P8    medium    W2 was to be judged against the block's 0.5 ns  W2 is judged aga
                 ns binds with 50 ps of margin (0.2496 ns in     registers keep their buffers if it is missed.   until the ungated branch is balanced after sizing
                 signoff-tile-12), and an earlier change of the
                 tile's leaves broke it (signoff-tile-6).
-P9    medium    ``sg13g2_buf_2`` leaves already gave 160 ps     W2 sizes each clock buffer to its own loads:    The own clock-slew check and sign-off's slew check
-                at the typical corner in this tile              a buffer stays ``sg13g2_buf_2`` only where its  on the W2 tile, still to come; at global route the
-                (tile-route-2), over sign-off's 150 ps and      loads read 0.15 ns or less at the slow corner   worst pin reads 0.192 ns slow, 0.131 ns typical
-                about 246 ps at the slow corner.                on placement estimates, 80 ps under the limit.  (cts-size-1)
+P9    medium    ``sg13g2_buf_2`` leaves already gave 160 ps     W2 sizes each clock buffer to its own loads:    Sign-off's slew check in the ``clocks`` check
+                at the typical corner in this tile              a buffer stays ``sg13g2_buf_2`` only where its  of the W2 tile (r12): passed; the own check was
+                (tile-route-2), over sign-off's 150 ps and      loads read 0.15 ns or less at the slow corner   not reached, and W2 is off after P8
+                about 246 ps at the slow corner.                on placement estimates, 80 ps under the limit.
 P10   medium    W3 needs 3.4 points of tile utilization, and    W3 is dropped from the plan's saving. The plan  ``scripts/flat_power.sh`` at 124.7 mW or less and
                 W1 and W2 together free at most 1.7 beside the  rests on W1, W2 and W4, with W2 measured        the utilization script at 54% or less on the
                 0.4 that the band leaves.                       before the target is claimed.                   release 1.1 build, still to come
 P11   low       The block balances its tile branches to the     The view's insertion and that bound are stated  ``scripts/tile_clock_target.tcl`` (own check): 8
                 insertion of the tile's slow view (1.545 ns),   with W2, and a tile pin more than 0.10 ns off   passed on clean-6, offsets as its run record; a
-                not to the 1.93 ns of section 6. Its insertion  its target fails an own check.                  derated branch to ``u_tile2`` fails it. The W2
-                can rise by about 0.50 ns before ``u_tile3``                                                    build is still to come
+                not to the 1.93 ns of section 6. Its insertion  its target fails an own check.                  derated branch to ``u_tile2`` fails it. W2's tile
+                can rise by about 0.50 ns before ``u_tile3``                                                    view rose to 1.973 ns (r12); W2 is off after P8
                 cannot be reached, and nothing fails a pin
                 left off its target.
 ====  ========  ==============================================  ==============================================  ==================================================
