@@ -85,6 +85,7 @@ CTS_INPUTS          := flow/cts.tcl $(STAGE_COMMON)
 GRT_INPUTS          := flow/global_route.tcl $(STAGE_COMMON)
 ROUTE_INPUTS        := flow/detail_route.tcl $(STAGE_COMMON)
 ECO_INPUTS          := flow/eco.tcl $(STAGE_COMMON)
+SLEW_INPUTS         := flow/slew.tcl $(STAGE_COMMON)
 FINAL_INPUTS        := flow/final.tcl $(STAGE_COMMON)
 GDS_INPUTS          := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_LEFS) $(GDS_FILES) \
                        $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py
@@ -119,7 +120,7 @@ FORCE:
 # Stamps are named here so that make never takes one as intermediate. Make
 # would then rebuild its stage for the stamp's FORCE alone.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_scan.odb 4_pdn.odb 5_gpl.odb 6_place.odb placed.odb \
-               7_cts.odb 8_grt.odb 9_route.odb 10_eco.odb 6_final.odb 6_final.gds
+               7_cts.odb 8_grt.odb 9_route.odb 10_eco.odb 11_slew.odb 6_final.odb 6_final.gds
 STAMPS      := $(foreach level,$(TILE) $(TOP),$(patsubst %,$(level)/%.stamp,$(STAGE_FILES))) \
                $(patsubst %,$(TILE)/%.stamp,ddm_tile.lef ddm_tile_slow.lib ddm_tile_typ.lib ddm_tile_fast.lib)
 .NOTINTERMEDIATE: $(STAMPS)
@@ -214,10 +215,19 @@ $(BUILD)/%/10_eco.odb: $(BUILD)/%/10_eco.odb.stamp | $(BUILD)/%/9_route.odb
 $(BUILD)/%/10_eco.odb.stamp: $(BUILD)/%/9_route.odb.stamp $(ECO_INPUTS) FORCE
 	+@$(STAMP) $@ openroad NUM_CORES=$(NUM_CORES)
 
+# Slew misses that the ECO left, found on the extracted wires in one session
+# and sized in a second one (flow/slew.tcl)
+$(BUILD)/%/11_slew.odb: $(BUILD)/%/11_slew.odb.stamp | $(BUILD)/%/10_eco.odb
+	mkdir -p $(@D)/logs
+	LEVEL=$* SLEW_STEP=find $(OPENROAD) -log $(@D)/logs/11_slew_find.log flow/slew.tcl
+	LEVEL=$* SLEW_STEP=apply $(OPENROAD) -log $(@D)/logs/11_slew.log flow/slew.tcl
+$(BUILD)/%/11_slew.odb.stamp: $(BUILD)/%/10_eco.odb.stamp $(SLEW_INPUTS) FORCE
+	+@$(STAMP) $@ openroad NUM_CORES=$(NUM_CORES)
+
 # The final database keeps the name that the sign-off configuration reads.
-$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.odb.stamp | $(BUILD)/%/10_eco.odb
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.odb.stamp | $(BUILD)/%/11_slew.odb
 	$(call stage,flow/final.tcl)
-$(BUILD)/%/6_final.odb.stamp: $(BUILD)/%/10_eco.odb.stamp $(FINAL_INPUTS) FORCE
+$(BUILD)/%/6_final.odb.stamp: $(BUILD)/%/11_slew.odb.stamp $(FINAL_INPUTS) FORCE
 	+@$(STAMP) $@ openroad NUM_CORES=$(NUM_CORES)
 
 # The layout view looks for its LEFs relative to the DEF, so both lie in the

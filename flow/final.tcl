@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 10_eco
+load_stage 11_slew
 set_propagated_clock [all_clocks]
 
 # Fill cells only. Decap cells added after routing can break spacing to the
