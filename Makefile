@@ -216,11 +216,13 @@ $(BUILD)/%/10_eco.odb.stamp: $(BUILD)/%/9_route.odb.stamp $(ECO_INPUTS) FORCE
 	+@$(STAMP) $@ openroad NUM_CORES=$(NUM_CORES)
 
 # Slew misses that the ECO left, found on the extracted wires in one session
-# and sized in a second one (flow/slew.tcl)
+# and sized in a second one (flow/slew.tcl). With nothing to size, the stage
+# copies the ECO's database, whose date Tcl keeps, so the file is dated anew.
 $(BUILD)/%/11_slew.odb: $(BUILD)/%/11_slew.odb.stamp | $(BUILD)/%/10_eco.odb
 	mkdir -p $(@D)/logs
 	LEVEL=$* SLEW_STEP=find $(OPENROAD) -log $(@D)/logs/11_slew_find.log flow/slew.tcl
 	LEVEL=$* SLEW_STEP=apply $(OPENROAD) -log $(@D)/logs/11_slew.log flow/slew.tcl
+	touch $@
 $(BUILD)/%/11_slew.odb.stamp: $(BUILD)/%/10_eco.odb.stamp $(SLEW_INPUTS) FORCE
 	+@$(STAMP) $@ openroad NUM_CORES=$(NUM_CORES)
 
