@@ -594,6 +594,14 @@ routed tile the worst register clock pin reads 114 ps at the typical corner
 and 176 ps at the slow one (run clock-slew-1), a ratio of 1.545. The limit binds at the slow
 corner, and the same value applies at the typical and fast corners.
 
+Every other pin is held to its Liberty limit. After the ECO, a last flow
+stage (``flow/slew.tcl``) reads the extracted wires and sizes the driver of
+any pin over the bar: 1.75 ns at the slow corner in the block, 70% of
+``sg13g2_buf_1``'s limit, and the Liberty limits themselves in the tile,
+whose repair works at them. It was added after sign-off's electrical check
+failed a release 1.1 block on one net that the ECO had left at 2.65 ns
+(run clean-7).
+
 The only clock crossing is the ring crossing (section 4.4). Its paths are
 bounded by a maximum delay of one compute period and carry no hold check.
 
