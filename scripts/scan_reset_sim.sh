@@ -46,9 +46,9 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   "$root/rtl/ddm_pkg.sv" "$root/tb/ddm_top_tb.sv" > "$work/build.log" 2>&1 \
   || fail "build failed, see $work/build.log"
 
-# One run: random start, a shift longer than the longest chain (2,362 flops),
+# One run: random start, a shift longer than the longest chain (2,446 flops),
 # then both resets at their minimum lengths
-shift_cycles=2400
+shift_cycles=2500
 run() {
   local name=$1 folder=$2 seed=$3
   (cd "$folder" && "$work/obj/bench" +test=scan_reset +shift_cycles=$shift_cycles \
