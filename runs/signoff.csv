@@ -1,30 +1,30 @@
 name,figure,value
-ddm_tile,cell_area_um2,408302
+ddm_tile,cell_area_um2,409893
 ddm_tile,core_area_um2,761990
 ddm_tile,die_area_um2,774132
 ddm_tile,excepted_endpoints,0
 ddm_tile,exceptions,1
-ddm_tile,hold_slack_ns,0.043283
+ddm_tile,hold_slack_ns,0.053728
 ddm_tile,period_ns,8.1459
-ddm_tile,power_mw,20.9262
-ddm_tile,setup_slack_ns,0.380852
-ddm_tile,synth_cells,16539
-ddm_tile,timed_endpoints,22844
-ddm_tile,wire_length_um,1.04784e+06
+ddm_tile,power_mw,15.647
+ddm_tile,setup_slack_ns,0.436626
+ddm_tile,synth_cells,17472
+ddm_tile,timed_endpoints,23210
+ddm_tile,wire_length_um,1.16032e+06
 ddm_top,bench_cycles,38953
 ddm_top,bench_despread_per_cycle,48
 ddm_top,bench_lags,48
-ddm_top,cell_area_um2,594884
+ddm_top,cell_area_um2,590493
 ddm_top,core_area_um2,5.97303e+06
 ddm_top,despread_per_lag_cycle,1
 ddm_top,die_area_um2,6.06538e+06
-ddm_top,excepted_endpoints,10780
+ddm_top,excepted_endpoints,10790
 ddm_top,exceptions,10
-ddm_top,hold_slack_ns,0.054226
+ddm_top,hold_slack_ns,0.052174
 ddm_top,max_delays_ns,46.1459
 ddm_top,period_ns,8.1459
-ddm_top,power_mw,113.459
-ddm_top,setup_slack_ns,0.33593
+ddm_top,power_mw,90.6833
+ddm_top,setup_slack_ns,0.271984
 ddm_top,synth_cells,20569
-ddm_top,timed_endpoints,31395
-ddm_top,wire_length_um,2.51677e+06
+ddm_top,timed_endpoints,31415
+ddm_top,wire_length_um,2.47186e+06

@@ -133,3 +133,24 @@ power-trial-2,2026-12-25,both,7_cts,0.256,,0.073,,,397243,"W1 and W2 at the tree
 verif-mutants-3,2026-12-25,both,rtl,,,,,,,"landing checks on 6996e5e: 6 passed; tile lines 100% branches 99.1%, mutants 29/30 and 19/20; top 100% and 100%, 29/30 and 15/20"
 r11,2026-12-25,ddm_tile,10_eco,-0.685,,0.049,,,400944,"make signoff of f18db00 stopped after the tile: 9_route +0.403 ns, the ECO's fanout repair put sg13g2_buf_1 on antenna-loaded nets (1.156 ns slew on the read-out select); fixed in 943beb2"
 r12,2026-12-26,ddm_tile,signoff,0.352,,0.046,,0,400955,"make signoff of 943beb2 stopped after the tile: SIGNOFF FAIL on clocks only, port skew 0.502 ns slow (13 of 3,835 port registers); 14.76 mW at the tile's run; W2 turned off in afa8fd1"
+r13,2026-12-26,both,6_final,,,,,,,"second build of the stage inputs of 4d0b5d2 on r14's machine, stopped after the block's final database: every stage file from the tile's synthesis to both final databases byte-identical to r14's; tile GDS differs in date records only (build folder lost with the machine)"
+r14,2026-12-26,both,signoff,0.265,,0.054,,,590491,"make signoff of 4d0b5d2 from an empty build: tile SIGNOFF PASS, block SIGNOFF FAIL on electrical only (fanout3655 net at 2.652 ns slew slow); continued at aab902e with the slew stage (build folder lost with the machine)"
+signoff-tile-13,2026-12-26,ddm_tile,signoff,0.437,0.000,0.054,,0,409893,"SIGNOFF PASS (27 passed) in r14 with --record; 15.65 mW; port skew 0.2404 ns slow"
+signoff-top-10,2026-12-26,ddm_top,signoff,0.265,0.000,0.054,,,590491,"SIGNOFF FAIL in r14 on electrical only: 5 pins over their slew limit at slow, fanout3630/A 2.652 ns against 2.507; 90.68 mW"
+release-tile-4,2026-12-26,ddm_tile,release,0.437,0.000,0.054,,0,409893,"signoff run --release on r14's tile: SIGNOFF PASS (28 passed)"
+slew-stage-1,2026-12-26,ddm_top,11_slew,0.272,,0.052,,,,"flow/slew.tcl on r14's routed block: 5 pins over 1.75 ns slow, fanout3655 sized to sg13g2_buf_2, 2 nets rerouted, 0 pins left over, 0 routing violations"
+clean-7,2026-12-26,both,signoff,0.272,0.000,0.052,0,0,590493,"make signoff of 16985e7 from a fresh clone with an empty build, with --record: SIGNOFF PASS at both levels; release 1.1's layouts"
+repro-2,2026-12-26,both,6_final,,,,,,,"second build of 16985e7 beside clean-7 (make top-final): every stage file of both levels, the tile's views and both final netlists byte-identical; GDS differ in date records only (342 and 56 records)"
+signoff-tile-14,2026-12-26,ddm_tile,signoff,0.437,0.000,0.054,,0,409893,"SIGNOFF PASS (27 passed) in clean-7 with --record: 15.65 mW, port skew 0.2404 ns slow, clock-pin slew 119.2 ps typ, IR 0.03%"
+release-tile-5,2026-12-26,ddm_tile,release,0.437,0.000,0.054,,0,409893,"signoff run --release on clean-7's tile after its figures were recorded: SIGNOFF PASS (28 passed)"
+signoff-top-11,2026-12-26,ddm_top,signoff,0.272,0.000,0.052,,0,590493,"SIGNOFF PASS (29 passed) in clean-7 with --record: 90.68 mW, port skew 0.323 ns slow, clock-pin slew 116.8 ps typ, IR 0.14%"
+release-top-4,2026-12-26,ddm_top,release,0.272,0.000,0.052,,0,590493,"signoff run --release on clean-7's block after its figures were recorded: SIGNOFF PASS (30 passed), record 19 of 19"
+handoff-4,2026-12-26,both,handoff,,,,,,,"make handoff on clean-7: 31 views read back, 0 failed; block insertion 3.145/1.951/1.306 ns, tile 1.517/0.953/0.639 ns"
+own-checks-10,2026-12-26,both,own,0.272,,0.052,,,,"own checks in clean-7: 0 of 8 failed; flat +0.272/+0.052, clock slew tile 0.183 block 0.194 slow, insertion 3.643/1.503, tile pins -0.045 to -0.002 slow, utilization 53.8%/53.8%, channels 20.16, current density at most 26.3%, strict antenna 0 markers, flat power 12 passed"
+antenna-strict-5,2026-12-26,ddm_top,own,,,,,,,"strict antenna deck in clean-7: PASS, 0 markers"
+power-final-1,2026-12-26,both,power,,,,,,,"flat_power.sh in clean-7: typical func 99.01 mW (sta), 112.79 mW with SRAMs from access counts (release 1.0: 138.56, -18.6%); slow 95.73, fast 137.78; shift 86.61 / 72.61 / 105.21; 99.96% of pins annotated"
+four-state-8,2026-12-26,top,sim,,,,,,,"four_state_sim.sh in clean-7: 6 passed, 0 failed"
+scan-shift-8,2026-12-26,both,sim,,,,,,,"scan_shift_sim.sh in clean-7: 17 passed, 0 failed; block chain 7 at 2,446 flops"
+scan-reset-gate-4,2026-12-26,both,sim,,,,,,,"scan_reset_sim.sh on the final netlists of clean-7 with a 2,400-cycle shift, shorter than chain 7: 3 passed, 0 failed"
+scan-reset-gate-5,2026-12-26,both,sim,,,,,,,"scan_reset_sim.sh of c41c2cd (2,500-cycle shift) on the final netlists of clean-7: 3 passed, 0 failed"
+own-checks-fail-4,2026-12-26,both,own,,,,,,,"make own-checks-fail on clean-7: every bad input failed as intended"
