@@ -116,8 +116,8 @@ pass by a reviewer who had no part in writing it (P1 to P5). The candidates
 of section 8.3 of the specification, with the drain read-out (W1) built as a
 trial, had the same review in a second pass before they were built (P6 to
 P11), which also ran the trial tile beside release 1.0's in lockstep. The
-findings in the following table were checked and the plan was corrected. A
-row whose covering run is still to come says so.
+findings in the following table were checked and the plan was corrected.
+P12 was found by a run of release 1.1, not by the review.
 
 ====  ========  ==============================================  ==============================================  ==================================================
 ID    Severity  Failing case                                    Fix                                             Covering test or run
@@ -125,9 +125,9 @@ ID    Severity  Failing case                                    Fix             
 P1    high      Sign-off's block power counts each tile at the  The target is the flat measurement on the       Flat power baseline ``power-baseline-1`` (window
                 tile run's own activity, whose last few         block's sustained workload, over a window of    over maps 1 to 4 of ``+test=workload``); sign-off's
                 hundred cycles carry no strobes while the       whole maps with strobes every six cycles.       figures recorded beside it with the power settings
-                rotators still clock. Freezing the rotators     Sign-off's figures are recorded beside it with  of release 1.0. The final flat run is still to
-                when idle would show a saving there, four       the power settings unchanged, and no saving is  come.
-                times over in the block's figure, and none in   counted that occurs only outside sustained
+                rotators still clock. Freezing the rotators     Sign-off's figures are recorded beside it with  of release 1.0. Release 1.1 measured the same way
+                when idle would show a saving there, four       the power settings unchanged, and no saving is  in power-final-1 (own-checks-10 on clean-7):
+                times over in the block's figure, and none in   counted that occurs only outside sustained      112.8 mW against 138.6 mW
                 sustained operation.                            operation.
 P2    high      The two-port SRAMs tie MEN to WEN and to REN.   Each SRAM's power is computed from its access   ``power-baseline-1``, SRAM rows: 2.82 mW for each
                 A timer that takes the ``when`` pins as         count in the window times the Liberty's energy  two-port SRAM from the counts against 1.17 mW from
@@ -167,14 +167,22 @@ P9    medium    ``sg13g2_buf_2`` leaves already gave 160 ps     W2 sizes each cl
                 (tile-route-2), over sign-off's 150 ps and      loads read 0.15 ns or less at the slow corner   not reached, and W2 is off after P8
                 about 246 ps at the slow corner.                on placement estimates, 80 ps under the limit.
 P10   medium    W3 needs 3.4 points of tile utilization, and    W3 is dropped from the plan's saving. The plan  ``scripts/flat_power.sh`` at 124.7 mW or less and
-                W1 and W2 together free at most 1.7 beside the  rests on W1, W2 and W4, with W2 measured        the utilization script at 54% or less on the
-                0.4 that the band leaves.                       before the target is claimed.                   release 1.1 build, still to come
+                W1 and W2 together free at most 1.7 beside the  rests on W1, W2 and W4, with W2 measured        the utilization script at 54% or less: 112.8 mW
+                0.4 that the band leaves.                       before the target is claimed.                   with W1 alone, tile 53.8% and block 53.8%
+                                                                                                                (own-checks-10 on clean-7)
 P11   low       The block balances its tile branches to the     The view's insertion and that bound are stated  ``scripts/tile_clock_target.tcl`` (own check): 8
-                insertion of the tile's slow view (1.545 ns),   with W2, and a tile pin more than 0.10 ns off   passed on clean-6, offsets as its run record; a
-                not to the 1.93 ns of section 6. Its insertion  its target fails an own check.                  derated branch to ``u_tile2`` fails it. W2's tile
-                can rise by about 0.50 ns before ``u_tile3``                                                    view rose to 1.973 ns (r12); W2 is off after P8
-                cannot be reached, and nothing fails a pin
-                left off its target.
+                insertion of the tile's slow view (1.545 ns),   with W2, and a tile pin more than 0.10 ns off   passed on clean-6 and 8 on clean-7 (own-checks-10,
+                not to the 1.93 ns of section 6. Its insertion  its target fails an own check.                  offsets -0.045 to -0.002 ns slow, tile view 1.517
+                can rise by about 0.50 ns before ``u_tile3``                                                    ns); a derated branch to ``u_tile2`` fails it.
+                cannot be reached, and nothing fails a pin                                                      W2's tile view rose to 1.973 ns (r12); W2 is off
+                left off its target.                                                                            after P8
+P12   high      Placement's repair left ``fanout3655``, an      A last flow stage (``11_slew``) reads the       signoff-top-11 in clean-7: ``electrical`` 19 of 19
+                ``sg13g2_buf_1``, on a 0.41 pF net at 2.652 ns  extracted routed layout and sizes the driver    passed, the stage having sized ``fanout3655`` to
+                of slew at the slow corner against its limit    of each pin over 1.75 ns at the slow corner in  ``sg13g2_buf_2``. With a 1.25 ns bar the stage
+                of 2.507 ns, and the ECO's repair kept it.      the block (70% of ``sg13g2_buf_1``'s limit).    stopped with 16 pins left that sizing could not
+                Sign-off's ``electrical`` check failed the      The tile keeps its Liberty limits.              clear (trial on r14's block)
+                block on it (r14, signoff-top-10). The run
+                found it, not the review.
 ====  ========  ==============================================  ==============================================  ==================================================
 
 A map's banks finish only when the first block of the next interval drains,
@@ -182,3 +190,33 @@ A map's banks finish only when the first block of the next interval drains,
 map's last sample therefore cannot bring the map out. ``map_end`` stops there
 and checks that no map starts, and stops again after the next dump, where the
 whole map must stream during the stop.
+
+5 Release 1.0 findings
+======================
+
+The findings of the following table were raised against release 1.0 after it
+was signed off, and were taken up in release 1.1.
+
+====  ========  ==============================================  ==============================================  ==================================================
+ID    Severity  Failing case                                    Fix                                             Covering test or run
+====  ========  ==============================================  ==============================================  ==================================================
+R1    high      A second clean build of release 1.0 on another  Buffers are removed in name order (run record   repro-1: 7 of 7 runs equal. repro-2: a second
+                machine failed the block's record check on 2    repro-1).                                       build of release 1.1 beside clean-7 gave
+                excepted endpoints. The register duplication                                                    byte-identical stage files of both levels, and r14
+                removed buffers in the order of their Tcl                                                       on another machine gave clean-7's figures
+                handles, which are addresses.
+R2    low       The specification named release-top-2 as the    Both name the release bars run after the        Specification, section 1.3: release-top-3 for
+                block's release bars, while the README named    figures were recorded.                          release 1.0, release-top-4 for release 1.1
+                release-top-3.
+R3    low       The ECO's antenna round at a 15% margin stated  The round was taken out of the ECO.             antenna-strict-5 on clean-7: no gate over 200
+                an aim that top-eco-4 showed it did not reach.
+R4    medium    The block's clock-path slew was 0.222 ns at an  Each SRAM column chain starts beside the        own-checks-10: block 0.194 ns and tile 0.183 ns
+                SRAM column buffer against 0.230 ns.            branch's root. Every pin stays under 0.230 ns,  at the slow corner, none over
+                                                                and the worst regains at least 20 ps.
+R5    medium    The ECO's first reroute missed setup by 0.238   The two-round ECO is kept, and its figures are  clean-7: -0.016 ns after the first reroute,
+                ns, since new nets are estimated as short.      recorded for each build that changes the tree   +0.265 ns after the second round
+                                                                or the sizing.
+R6    medium    The status snapshot's enable mutant survives,   The better test needs a bench change, which     signoff-top-11: the survivor is listed (all
+                and sign-off's mutant runs drop assertions.     release 1.1 cannot make. It stays listed as a   mutants 96.7%, control 75%)
+                                                                weakness in the README.
+====  ========  ==============================================  ==============================================  ==================================================
