@@ -16,44 +16,44 @@ specular point. Each copy's ``sample_out_*`` drives the next copy's
 block on the configuration ring. The behaviour of every port is given in the
 Camphor-DDM interface (sections 1 and 6) and is not repeated here.
 
-The block and the tile are signed off in run clean-6, each with SIGNOFF
+The block and the tile are signed off in run clean-7, each with SIGNOFF
 PASS, and the release bars of sign-off pass at both levels. Every figure in
-this document is read from the layout of clean-6, which release 1.0 is built
-from, and names the run that made it. The runs are listed in the following
-table.
+this document is read from the layout of clean-7, which release 1.1 is built
+from, unless it names another run, and each figure names the run that made
+it. The figures of earlier layouts are not repeated here: release 1.0
+(commit d617ed6) keeps its own figures in its copy of these notes. The runs
+are listed in the following table.
 
 ===================  ========  ====================================================
 Run                  Level     Content
 ===================  ========  ====================================================
-clean-6              both      ``make signoff`` from an empty build folder, the
+clean-7              both      ``make signoff`` from an empty build folder, the
                                routed tile and block from which the pins below
                                are read
-signoff-tile-12      ddm_tile  sign-off of the clean-6 tile, SIGNOFF PASS,
+signoff-tile-14      ddm_tile  sign-off of the clean-7 tile, SIGNOFF PASS,
                                27 passed
-signoff-top-9        ddm_top   sign-off of the clean-6 block with the tile's
+signoff-top-11       ddm_top   sign-off of the clean-7 block with the tile's
                                views, SIGNOFF PASS, 29 passed
-release-tile-3       ddm_tile  release bars of sign-off on clean-6, SIGNOFF PASS,
+release-tile-5       ddm_tile  release bars of sign-off on clean-7, SIGNOFF PASS,
                                28 passed
-release-top-2        ddm_top   release bars of sign-off on clean-6, SIGNOFF PASS,
+release-top-4        ddm_top   release bars of sign-off on clean-7, run once
+                               clean-7 had recorded its figures, SIGNOFF PASS,
                                30 passed
-release-top-3        ddm_top   the same, run again once clean-6 had recorded its
-                               figures, SIGNOFF PASS, 30 passed
-own-checks-9         both      flat timing, clock insertion, clock slew,
-                               utilization, current density and the strict
-                               antenna deck on clean-6
-antenna-strict-4     ddm_top   the strict antenna deck of own-checks-9 on the
+own-checks-10        both      flat timing, clock insertion, tile clock,
+                               utilization, current density, clock slew, the
+                               strict antenna deck and flat power on clean-7
+antenna-strict-5     ddm_top   the strict antenna deck of own-checks-10 on the
                                block's GDS
-scan-shift-7         both      scan shift simulation of every chain on clean-6
-scan-reset-gate-3    both      ``scripts/scan_reset_sim.sh``, the case
-                               ``scan_reset`` on the final netlists of clean-6
+scan-shift-8         both      scan shift simulation of every chain on clean-7
+scan-reset-gate-5    both      ``scripts/scan_reset_sim.sh``, the case
+                               ``scan_reset`` on the final netlists of clean-7
                                after a shift of every chain
-handoff-3            both      views written by ``make handoff`` from clean-6,
+handoff-4            both      views written by ``make handoff`` from clean-7,
                                31 read back
 ===================  ========  ====================================================
 
-clean-6 was built from commit 02d2516. Commit d617ed6, which changes the
-strict antenna check's allowance and no stage input, was taken in before the
-block's sign-off.
+clean-7 was built from commit 16985e7, and no commit was taken in during the
+run.
 
 2 Outline and pins
 ==================
@@ -63,11 +63,11 @@ block's sign-off.
 
 The block's die is 4,360.32 um by 1,391.04 um (6.065 mm2), with the core
 9.60 um inside the west and east edges and 7.56 um inside the south and north
-edges (clean-6). The views are drawn in R0 with the origin at the
+edges (clean-7). The views are drawn in R0 with the origin at the
 south-west corner, and all positions below count from there. The four tiles
 lie along the south edge with the SRAMs above them (specification, section 6).
 The tile's outline, which the tile's views carry, is 1,050.24 um by
-737.10 um (clean-6).
+737.10 um (clean-7).
 
 Copies in a row need a channel between them, because each copy's steering
 link enters its west edge between 1,146 um and 1,230 um, where an abutted
@@ -79,7 +79,7 @@ they cross the channel as straight Metal3 wires.
 --------
 
 The signal pins are listed by interface in the following table, with the pin
-centres read from the routed database of clean-6. The ports of a row are
+centres read from the routed database of clean-7. The ports of a row are
 placed in the order listed, bit 0 first, from south to north on the west and
 east edges and from west to east on the north edge. West and east pins are
 Metal3 shapes 0.30 um wide and 1.00 um deep, and north pins are Metal4 shapes
@@ -108,7 +108,7 @@ Map stream            ``map_tready``, ``map_tvalid``,               north  Metal
 
 The block was signed off with an ``sg13g2_buf_2`` driving each input and
 20 fF on each output, and each port meets a buffer at the block's edge
-(signoff-top-9). A chip net that differs from these conditions is timed
+(signoff-top-11). A chip net that differs from these conditions is timed
 with the Liberty views (section 9).
 
 3 Supplies
@@ -119,7 +119,7 @@ with the Liberty views (section 9).
 
 The supply pins are ``VDD`` and ``VSS``, each a set of TopMetal2 straps
 that run the full width of the die from the west edge to the east edge. They
-are listed in the following table (clean-6).
+are listed in the following table (clean-7).
 
 =======  =========  =====  ==========  =========================  ==========
 Net      Layer      Count  Width (um)  Centres (um)               Pitch (um)
@@ -145,25 +145,25 @@ of it. The figures are listed in the following table.
 ========  =====  ==========  =================  =================  ===============
 Level     Limit  Power (mW)  Drop, VDD          Drop, VSS          Run
 ========  =====  ==========  =================  =================  ===============
-ddm_top   1.0%   113.5       0.178% (2.14 mV)   0.109% (1.31 mV)   signoff-top-9
-ddm_tile  2.0%   20.93       0.050% (0.605 mV)  0.046% (0.547 mV)  signoff-tile-12
+ddm_top   1.0%   90.7        0.140% (1.68 mV)   0.109% (1.30 mV)   signoff-top-11
+ddm_tile  2.0%   15.65       0.033% (0.397 mV)  0.034% (0.403 mV)  signoff-tile-14
 ========  =====  ==========  =================  =================  ===============
 
 Both analyses hold every supply pin shape at the ideal supply. At the block
 these shapes include the whole length of each TopMetal2 strap, which the chip
 cannot feed, so the drop along the straps from their ends is not in the
 figure and has not been measured. An estimate, not a run, takes the kit's
-TopMetal2 sheet resistance of 0.0145 ohm a square and the block's 113.5 mW
-(about 95 mA at 1.2 V, signoff-top-9) spread evenly along the die. The 27
+TopMetal2 sheet resistance of 0.0145 ohm a square and the block's 90.7 mW
+(about 76 mA at 1.2 V, signoff-top-11) spread evenly along the die. The 27
 straps of one net then measure 0.59 ohm from end to end, and the largest drop
-is about 6.9 mV (0.58%) at the middle with both ends fed and 28 mV (2.3%) at
+is about 5.5 mV (0.46%) at the middle with both ends fed and 22 mV (1.8%) at
 the far end with one end fed. The chip's grid must therefore feed every strap
 of both nets at both the west and the east end, and the block's 1.0% share
 rests on this estimate until the drop is measured with those feeds.
 
-The current density in the grids is at most 49.8% of the kit's limit in the
-block (``VSS``, Metal1) and 18.3% in the tile (``VSS``, Metal1)
-(own-checks-9). TopMetal2 reads 0% there, for the same reason as above.
+The current density in the grids is at most 26.3% of the kit's limit in the
+block (``VDD``, Metal1) and 14.6% in the tile (``VSS``, Metal1)
+(own-checks-10). TopMetal2 reads 0% there, for the same reason as above.
 
 3.3 Layers
 ----------
@@ -174,14 +174,14 @@ lengths are those of the sign-off runs.
 ========  ====================  ===============================================  =======================================
 Level     Signals               Grid                                             Signal wire (m) by layer
 ========  ====================  ===============================================  =======================================
-ddm_top   Metal2 to Metal5,     Metal1 rails, Metal5 straps (2.2 um) outside     Metal2 0.45, Metal3 1.04, Metal4 0.25,
-          Metal1 unused         the SRAM band, Metal5 stripes in the SRAM        Metal5 0.77 (signoff-top-9)
+ddm_top   Metal2 to Metal5,     Metal1 rails, Metal5 straps (2.2 um) outside     Metal2 0.44, Metal3 1.02, Metal4 0.26,
+          Metal1 unused         the SRAM band, Metal5 stripes in the SRAM        Metal5 0.76 (signoff-top-11)
                                 macro grids, TopMetal1 stripes (3.0 um, north
                                 to south, 50.4 um pitch), TopMetal2 straps
-                                (the supply pins) (clean-6)
-ddm_tile  Metal2 to Metal4,     Metal1 rails, Metal4 stripes (1.6 um, 40.32 um   Metal2 0.30, Metal3 0.64, Metal4 0.11
-          Metal1 unused         pitch), Metal5 straps (2.2 um, 37.80 um pitch,   (signoff-tile-12)
-                                the supply pins) (clean-6)
+                                (the supply pins) (clean-7)
+ddm_tile  Metal2 to Metal4,     Metal1 rails, Metal4 stripes (1.6 um, 40.32 um   Metal2 0.31, Metal3 0.69, Metal4 0.16
+          Metal1 unused         pitch), Metal5 straps (2.2 um, 37.80 um pitch,   (signoff-tile-14)
+                                the supply pins) (clean-7)
 ========  ====================  ===============================================  =======================================
 
 Each Metal5 strap of the block lies over a Metal1 rail of its own net, a
@@ -189,7 +189,7 @@ Each Metal5 strap of the block lies over a Metal1 rail of its own net, a
 block's rows outside the SRAM band (from the bottom of the I SRAMs to the top
 of the Q SRAMs). Metal1 and Metal5 both run horizontally, so each strap is
 joined to its rail through via stacks under the TopMetal1 stripes and midway
-between them (clean-6).
+between them (clean-7).
 
 The chip routes nothing over the block. The block's signals cover the whole
 die on Metal1 to Metal5, its grid takes TopMetal1 and TopMetal2, and its
@@ -220,49 +220,49 @@ The clock arrivals after each clock pin are listed in the following table. The
 mean is the sign-off's mean over the block's registers, tiles and SRAMs aside,
 from which the port budgets count. The sample port registers are the eight
 that ``sample_in_*`` feeds and the five that drive ``sample_out_*``, with
-their late arrival in the flat timing of own-checks-9. The Liberty view
+their late arrival in the flat timing of own-checks-10. The Liberty view
 column gives the mean over the same 13 registers from the block's timing
 views with no driving cell on ``clk``, with the range of the registers and
-the late arrival of the latest in parentheses (handoff-3).
+the late arrival of the latest in parentheses (handoff-4).
 
-=================  ===============  ===================  ====================  =======================  ===============
-Corner             ``clk`` mean     ``sample_in_*``      ``sample_out_*``      ``clk`` at the sample    ``ring_clk``
-                   (signoff-top-9)  registers            registers             ports, Liberty view      mean
-                                    (own-checks-9)       (own-checks-9)        (handoff-3)              (signoff-top-9)
-=================  ===============  ===================  ====================  =======================  ===============
-slow_1p08V_125C    3.126 ns         3.270 to 3.476 ns    3.251 ns              3.122 ns (3.048 to       2.047 ns
-                                                                               3.262, late 3.425)
-typ_1p20V_25C      1.943 ns         not measured         not measured          1.942 ns (1.893 to       1.275 ns
-                                                                               2.028, late 2.129)
-fast_1p32V_m40C    1.295 ns         1.365 to 1.445 ns    1.350 ns              1.303 ns (1.268 to       0.848 ns
-                                                                               1.358, late 1.426)
-=================  ===============  ===================  ====================  =======================  ===============
+=================  ================  ===================  ====================  =======================  ================
+Corner             ``clk`` mean      ``sample_in_*``      ``sample_out_*``      ``clk`` at the sample    ``ring_clk``
+                   (signoff-top-11)  registers            registers             ports, Liberty view      mean
+                                     (own-checks-10)      (own-checks-10)       (handoff-4)              (signoff-top-11)
+=================  ================  ===================  ====================  =======================  ================
+slow_1p08V_125C    3.146 ns          3.343 to 3.643 ns    3.252 ns              3.145 ns (3.049 to       2.057 ns
+                                                                                3.421, late 3.593)
+typ_1p20V_25C      1.955 ns          not measured         not measured          1.951 ns (1.895 to       1.281 ns
+                                                                                2.119, late 2.225)
+fast_1p32V_m40C    1.307 ns          1.384 to 1.503 ns    1.354 ns              1.306 ns (1.271 to       0.852 ns
+                                                                                1.413, late 1.484)
+=================  ================  ===================  ====================  =======================  ================
 
-The largest insertion at the sample ports, 3.476 ns at the slow corner, is
-1.62 ns inside the limit of 5.1 ns. The tile's own views give a mean
-insertion of 1.545 ns slow, 0.973 ns typical and 0.651 ns fast (handoff-3).
-The ``clk`` arrivals at the block's 104 port registers lie within 0.369 ns
-of the mean at the slow corner and 0.170 ns at the fast one, against
+The largest insertion at the sample ports, 3.643 ns at the slow corner, is
+1.45 ns inside the limit of 5.1 ns. The tile's own views give a mean
+insertion of 1.517 ns slow, 0.953 ns typical and 0.639 ns fast (handoff-4).
+The ``clk`` arrivals at the block's 103 port registers lie within 0.323 ns
+of the mean at the slow corner and 0.124 ns at the fast one, against
 sign-off's 0.5 ns, and the ``ring_clk`` arrivals at its 56 port registers
-within 0.141 ns (signoff-top-9). The latest ``clk`` port register at every
-corner is ``u_stream/gen_entry[0].entry[31]``, the last flop of scan chain 5.
-The block's ECO takes out a delay buffer of the tree whose registers all arrive
-late at the slow corner. In clean-6 it removed ``u_stream/delaybuf_0_clk``
-and ``delaybuf_3_clk`` above the stream unit, where this register had missed
-the 0.5 ns in an earlier layout (run record top-eco-4).
+within 0.085 ns (signoff-top-11). The latest ``clk`` port register at every
+corner is ``u_control/chain_epoch``, one of the eight that ``sample_in_*``
+feeds. The block's ECO takes out a delay buffer of the tree whose registers
+all arrive late at the slow corner, since ``u_stream/gen_entry[0].entry[31]``
+had missed the 0.5 ns behind such a buffer in an earlier layout (run record
+top-eco-4). In clean-7 it found no such buffer and removed none.
 
 The transition limit on the clock paths is 0.230 ns on every clock of both
 levels (specification, section 7). The tile meets it with its worst clock
-pin at 0.170 ns at the slow corner, and the block with its worst clock pin
-at 0.222 ns at the slow corner on ``clk_sram_column3_14068/A``
-(own-checks-9). The tree stage measures each tree wire round the macros and
+pin at 0.183 ns at the slow corner, and the block with its worst clock pin
+at 0.194 ns at the slow corner on ``u_slice1/sum_i[16]$_DFF_PN0_/CLK``
+(own-checks-10). The tree stage measures each tree wire round the macros and
 chains the far loads with repeaters at most 400 um apart.
 
 4.2 ``clk`` between neighbouring correlators
 --------------------------------------------
 
 Each sample budget is an external delay counted from the block's mean
-``clk`` arrival, and signoff-top-9 met the budgets with the port slacks in the
+``clk`` arrival, and signoff-top-11 met the budgets with the port slacks in the
 table below (S for setup, H for hold, worst bit of each group). On the path
 from one copy's ``sample_out_*`` registers to the next copy's ``sample_in_*``
 registers, the two blocks' shares of the period (8.1459 - 3.3 ns and
@@ -278,21 +278,21 @@ The bounds at each corner are listed in the following table, where w is the
 wire delay from a ``sample_out_*`` pin to the next copy's ``sample_in_*``
 pin.
 
-===============  ========  ========  ============  ========  ========  ===========  =============
+===============  ========  ========  ============  ========  ========  ===========  ==============
 Corner           S(out)    S(in)     Largest lead  H(out)    H(in)     Largest lag  Run
-===============  ========  ========  ============  ========  ========  ===========  =============
-slow_1p08V_125C  3.631 ns  1.888 ns  3.81 ns - w   0.415 ns  0.718 ns  1.18 ns      signoff-top-9
-typ_1p20V_25C    4.027 ns  3.118 ns  5.44 ns - w   0.236 ns  0.400 ns  0.68 ns      signoff-top-9
-fast_1p32V_m40C  4.241 ns  3.819 ns  6.36 ns - w   0.143 ns  0.221 ns  0.41 ns      signoff-top-9
-===============  ========  ========  ============  ========  ========  ===========  =============
+===============  ========  ========  ============  ========  ========  ===========  ==============
+slow_1p08V_125C  3.438 ns  2.757 ns  4.49 ns - w   0.401 ns  0.467 ns  0.91 ns      signoff-top-11
+typ_1p20V_25C    3.919 ns  3.649 ns  5.86 ns - w   0.231 ns  0.276 ns  0.55 ns      signoff-top-11
+fast_1p32V_m40C  4.188 ns  4.130 ns  6.61 ns - w   0.136 ns  0.177 ns  0.36 ns      signoff-top-11
+===============  ========  ========  ============  ========  ========  ===========  ==============
 
 The chip's tree must therefore deliver ``clk`` to each copy no more than
-0.41 ns after its upstream neighbour at the fast corner (1.18 ns at the slow
-corner), and no more than 3.81 ns less the wire delay before it at the slow
+0.36 ns after its upstream neighbour at the fast corner (0.91 ns at the slow
+corner), and no more than 4.49 ns less the wire delay before it at the slow
 corner. A tree balanced at the four ``clk`` pins meets both with margin. A
-tree that runs along the row with the data must keep each step under 0.41 ns
+tree that runs along the row with the data must keep each step under 0.36 ns
 at the fast corner, and one that runs against the data must keep each step
-under 3.81 ns less the wire delay at the slow corner. The four copies share
+under 4.49 ns less the wire delay at the slow corner. The four copies share
 one insertion delay, so the 5.1 ns limit needs no further allowance between
 them. The first copy's ``sample_in_*`` and the last copy's ``sample_out_*``,
 like ``steer_*`` and ``map_*``, keep the budgets of the interface, counted
@@ -308,25 +308,25 @@ counted from the mean ``ring_clk`` arrival of section 4.1. From one block's
 holds with 4 ns in place of 1.95 ns. The bounds for a correlator as the next
 block are listed in the following table.
 
-===============  =========  =========  ============  ========  ========  ===========  =============
+===============  =========  =========  ============  ========  ========  ===========  ==============
 Corner           S(out)     S(in)      Largest lead  H(out)    H(in)     Largest lag  Run
-===============  =========  =========  ============  ========  ========  ===========  =============
-slow_1p08V_125C  20.316 ns  20.156 ns  36.72 ns - w  1.135 ns  0.878 ns  2.06 ns      signoff-top-9
-typ_1p20V_25C    20.893 ns  20.801 ns  37.94 ns - w  0.643 ns  0.494 ns  1.18 ns      signoff-top-9
-fast_1p32V_m40C  21.211 ns  21.139 ns  38.59 ns - w  0.398 ns  0.294 ns  0.74 ns      signoff-top-9
-===============  =========  =========  ============  ========  ========  ===========  =============
+===============  =========  =========  ============  ========  ========  ===========  ==============
+slow_1p08V_125C  20.623 ns  20.257 ns  37.13 ns - w  0.884 ns  0.847 ns  1.78 ns      signoff-top-11
+typ_1p20V_25C    21.075 ns  20.838 ns  38.16 ns - w  0.501 ns  0.496 ns  1.04 ns      signoff-top-11
+fast_1p32V_m40C  21.320 ns  21.156 ns  38.72 ns - w  0.310 ns  0.302 ns  0.66 ns      signoff-top-11
+===============  =========  =========  ============  ========  ========  ===========  ==============
 
-The next block's ``ring_clk`` pin may therefore lag by at most 0.74 ns at the
+The next block's ``ring_clk`` pin may therefore lag by at most 0.66 ns at the
 fast corner, and it may lead by nearly a whole period. For a block of another
 design as the next block, its own slacks take the place of S(in) and H(in).
 
 The ring controller must present ``ring_shift``, ``ring_capture`` and
 ``ring_update`` no later than 18 ns after each correlator's mean
 ``ring_clk`` arrival and hold them until that arrival. The block met this
-with at least 17.40 ns of setup slack at the slow corner (signoff-top-9).
+with at least 17.83 ns of setup slack at the slow corner (signoff-top-11).
 Sign-off lists each endpoint's hold slack by its worst path only. The 56
-endpoints that the controls reach hold by at least 0.137 ns at the fast
-corner, and the controls' own hold slack is no less (signoff-top-9). The
+endpoints that the controls reach hold by at least 0.156 ns at the fast
+corner, and the controls' own hold slack is no less (signoff-top-11). The
 controls reach all four copies, and the chip's analysis must time them
 against the ``ring_clk`` pin of each copy.
 
@@ -340,19 +340,20 @@ times across the tile edges with one stitched SPEF.
 ================================================  ============  ============  ===============
 Check                                             Setup (ns)    Hold (ns)     Run
 ================================================  ============  ============  ===============
-tile, all modes and corners                       +0.381        +0.043        signoff-tile-12
-block, all modes and corners                      +0.336        +0.054        signoff-top-9
-flat, ``func``                                    +0.306 slow   +0.054 fast   own-checks-9
-flat, ``shift``                                   +6.710 slow   +0.054 fast   own-checks-9
+tile, all modes and corners                       +0.437        +0.054        signoff-tile-14
+block, all modes and corners                      +0.272        +0.052        signoff-top-11
+flat, ``func``                                    +0.272 slow   +0.052 fast   own-checks-10
+flat, ``shift``                                   +6.616 slow   +0.052 fast   own-checks-10
 ================================================  ============  ============  ===============
 
-The flat run's worst ``func`` setup path at the slow corner runs from
-``map_tready`` into the map stream. The block feeds the four tile ``rst_n``
+The flat run's worst ``func`` setup path at the slow corner runs inside the
+detector, from a copy of ``u_detector/finished_shift[0]`` to
+``u_detector/scaled_i[9]``. The block feeds the four tile ``rst_n``
 pins by a branch of ``sg13g2_buf_8`` cells of its own, its last buffer
 beside each pin, because the slow edge of a fanout tree from placement costs
 the tile's input buffer more than the tile's view allows for. The worst
-recovery slack of the flat run is +1.539 ns at the slow corner, inside the
-block, and no reset path into the tiles binds (own-checks-9). Each corner
+recovery slack of the flat run is +0.372 ns at the slow corner, inside the
+block, and no reset path into the tiles binds (own-checks-10). Each corner
 reads the SRAM Liberty of its own corner, so no timing figure here rests on
 a typical-only SRAM model. The kit's only fast SRAM view is at -55 C, and
 the flat run reads it with the cells' fast corner at -40 C.
@@ -408,37 +409,37 @@ Mode       ``scan_en``  ``test_mode``  ``clk``       ``ring_clk``
 ``shift``  1            1              25 MHz        25 MHz
 =========  ===========  =============  ============  ============
 
-The block has nine chains, as listed in the following table (scan-shift-7).
+The block has nine chains, as listed in the following table (scan-shift-8).
 Chains 0 to 7 run through chain k of each tile from ``u_tile0`` to
-``u_tile3`` and then through the block's own flops. Each tile chain holds 471
-to 473 flops.
+``u_tile3`` and then through the block's own flops. Each tile chain holds 474
+to 500 flops.
 
 =====  ============  ===========  ============  =====
 Chain  Clock         ``scan_in``  ``scan_out``  Flops
 =====  ============  ===========  ============  =====
-0      ``clk``       west         east          2,329
-1      ``clk``       west         east          2,333
-2      ``clk``       west         east          2,328
-3      ``clk``       west         east          2,337
-4      ``clk``       west         east          2,337
-5      ``clk``       west         east          2,338
-6      ``clk``       west         east          2,329
-7      ``clk``       west         east          2,334
+0      ``clk``       west         east          2,340
+1      ``clk``       west         east          2,345
+2      ``clk``       west         east          2,350
+3      ``clk``       west         east          2,375
+4      ``clk``       west         east          2,353
+5      ``clk``       west         east          2,350
+6      ``clk``       west         east          2,353
+7      ``clk``       west         east          2,446
 8      ``ring_clk``  north        north         2,362
 =====  ============  ===========  ============  =====
 
-The chains hold all 21,027 flops of the block. Shift runs at 25 MHz on both
-clocks, so the longest chain loads in 94.5 us. The scan ports have 20 ns of
+The chains hold all 21,274 flops of the block. Shift runs at 25 MHz on both
+clocks, so the longest chain loads in 97.8 us. The scan ports have 20 ns of
 the 40 ns shift period on each side, counted from the mean arrival of their
 chain's clock. The scan shift simulation passed all chains of both levels
-with both clocks driven from one 25 MHz source (scan-shift-7). Shifting with
+with both clocks driven from one 25 MHz source (scan-shift-8). Shifting with
 the two clocks apart has not been simulated.
 
 ``scan_en`` and ``test_mode`` are held constant in each mode by case
 analysis, so no path from them is timed, and they should change only while
 ``clk`` and ``ring_clk`` are stopped. If the chip chains the copies' scan
-chains, the rule of section 4.2 with the ``shift`` slacks of signoff-top-9
-allows the downstream ``clk`` pin to lag by at most 0.56 ns at the fast
+chains, the rule of section 4.2 with the ``shift`` slacks of signoff-top-11
+allows the downstream ``clk`` pin to lag by at most 0.71 ns at the fast
 corner on chains 0 to 7, and the downstream ``ring_clk`` pin by 0.61 ns on
 chain 8.
 
@@ -450,16 +451,16 @@ bank valid flag random, as a shift leaves them. Both resets fall with
 ``ring_clk`` edges. A set is then shifted in and committed, and five maps and
 one status read are compared with the model. Sign-off's coverage check runs
 the case on the RTL with seeds 11 to 13, and all three pass
-(signoff-top-9). ``scripts/scan_reset_sim.sh`` runs the same case on the
-final netlists of the block and the tiles after shifting 2,400 random bits
-through every chain, and its three runs pass (scan-reset-gate-3).
+(signoff-top-11). ``scripts/scan_reset_sim.sh`` runs the same case on the
+final netlists of the block and the tiles after shifting 2,500 random bits
+through every chain, and its three runs pass (scan-reset-gate-5).
 
 7 Power
 =======
 
 The block's power, measured flat over the sustained workload, is listed in
-the following table (run power-baseline-1 on release 1.0's layouts). Each
-tile instance takes its own activity from a gate-level run of the block's
+the following table (run power-final-1 on the layouts of clean-7). Each tile
+instance takes its own activity from a gate-level run of the block's
 workload on the final netlists, with extracted parasitics. The SRAMs are
 counted from their accesses times the Liberty's energy per access. In
 ``shift`` every chain shifts random bits at 25 MHz. Glitch power is left out.
@@ -468,20 +469,21 @@ counted from their accesses times the Liberty's energy per access. In
 Mode   Corner         Block (mW)  Each tile   SRAMs (mW)
                                   (mW)
 =====  =============  ==========  ==========  ==========
-func   typical        138.6       22.7        23.3
-func   slow           117.0       19.4        19.6
-func   fast           169.2       27.6        29.5
-shift  typical        85.5        14.7        4.9
-shift  slow           71.6        12.3        4.1
-shift  fast           104.0       17.9        6.1
+func   typical        112.8       16.7        23.3
+func   slow           95.7        14.4        19.6
+func   fast           137.8       20.3        29.5
+shift  typical        86.6        15.1        4.9
+shift  slow           72.6        12.6        4.1
+shift  fast           105.2       18.3        6.1
 =====  =============  ==========  ==========  ==========
 
-The block draws about 115 mA at 1.2 V at the typical corner. Leakage is
-0.03 mW at the typical corner and 0.15 mW at the slow one. Sign-off's own
-figure, 113.5 mW (signoff-top-9), counts each tile at the tile's own
-testbench and the SRAMs at the timer's estimate, which squares the duty of
-their tied enables. It is kept for comparison only. Release 1.1 is planned
-to lower the block's figure by at least a tenth.
+The block draws about 94 mA at 1.2 V at the typical corner in ``func``.
+Leakage is 0.03 mW at the typical corner and 0.15 mW at the slow one.
+Release 1.0 drew 138.6 mW at the typical corner in ``func``
+(power-baseline-1), so release 1.1 draws 18.6% less. Sign-off's own figure,
+90.7 mW (signoff-top-11), counts each tile at the tile's own testbench and
+the SRAMs at the timer's estimate, which squares the duty of their tied
+enables. It is kept for comparison only.
 
 8 Layout status
 ===============
@@ -490,7 +492,7 @@ The state of both layouts is listed in the following table. Both are signed
 off.
 
 ==================  ============================================  ============================================
-Item                ddm_tile (signoff-tile-12)                    ddm_top (signoff-top-9)
+Item                ddm_tile (signoff-tile-14)                    ddm_top (signoff-top-11)
 ==================  ============================================  ============================================
 DRC                 0 with the kit's KLayout deck (862 rules)     0 with the same deck, the tiles and SRAMs
                                                                   checked as black boxes
@@ -500,7 +502,7 @@ Fill                fill cells only (``sg13g2_fill_1`` to         as the tile
                     metal or active density fill
 Antenna             0 nets break a rule                           0 nets break a rule, nets into the tiles'
                                                                   inputs not judged
-LVS                 pass, 55,469 instances                        pass, 115,180 instances, the tiles and
+LVS                 pass, 56,364 instances                        pass, 114,761 instances, the tiles and
                                                                   SRAMs as black boxes
 Router markers      0                                             0
 GDS                 the tile                                      the block with the layouts of the tiles
@@ -508,14 +510,11 @@ GDS                 the tile                                      the block with
 ==================  ============================================  ============================================
 
 The project's strict antenna deck also holds metal below a diode's level to
-the ratio. On the block it finds 8 gates at cumulative ratios of 200.01 to
-206.80 against 200, six of them SRAM input gates of ``u_sram_i2`` and two
-the input gates of ``output65``, the buffer that drives ``map_tdata[19]``
-(antenna-strict-4). Sign-off's notes for the kit let a metal ratio of up to
-220 stand on this deck, so all 8 gates lie within that allowance and the
-check passes. The release bars of sign-off pass for the tile
-(release-tile-3, 28 passed) and for the block (release-top-3, 30 passed,
-run after clean-6 had recorded its figures).
+the ratio. On the block it finds no gate over the ratio of 200 and no marker
+(antenna-strict-5), so the check passes without the allowance of up to 220
+that sign-off's notes for the kit let stand on this deck. The release bars
+of sign-off pass for the tile (release-tile-5, 28 passed) and for the block
+(release-top-4, 30 passed, run after clean-7 had recorded its figures).
 
 The chip's fill must add metal and active density fill over the block, and
 the block's density has not been checked. The tile's LEF carries no antenna
@@ -531,8 +530,8 @@ block covers them the same way.
 
 The hand-off views are written by ``make handoff`` into
 ``build/handoff/LEVEL/`` for LEVEL ``ddm_tile`` and ``ddm_top``, as listed
-in the following table. The views of handoff-3 were written from the layout
-of clean-6, which release 1.0 is built from, and its check read all of them
+in the following table. The views of handoff-4 were written from the layout
+of clean-7, which release 1.1 is built from, and its check read all of them
 back with 31 passed and 0 failed.
 
 ===============  =========================================  ===============================

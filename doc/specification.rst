@@ -65,12 +65,22 @@ in the design review with its covering test.
 1.3 Release
 -----------
 
-Release 1.0 is commit d617ed6. Its layouts come from run clean-6, a
-``make signoff`` from an empty build of commit 02d2516, whose stage inputs
-are those of d617ed6. Both levels gave SIGNOFF PASS (signoff-tile-12,
-signoff-top-9), the release bars passed (release-tile-3, release-top-3), and
-every own check and simulation passed. The hand-off views of both levels
-were built and read back from the same layouts (handoff-3).
+Release 1.1 is commit c41c2cd. Its layouts come from run clean-7, a ``make
+signoff`` from an empty build of commit 16985e7, whose stage inputs are
+those of c41c2cd, with its figures recorded. Both levels gave SIGNOFF PASS
+(signoff-tile-14, signoff-top-11), the release bars passed after the figures
+were recorded (release-tile-5, release-top-4), every own check and
+simulation passed, and the scan reset simulation of c41c2cd passed on the
+same netlists (scan-reset-gate-5). The hand-off views of both levels were
+built and read back from the same layouts (handoff-4). The block's power,
+measured as section 8.1 gives, is listed in section 8.4.
+
+Release 1.0, the previous release, is commit d617ed6. Its layouts come from
+run clean-6, a ``make signoff`` from an empty build of commit 02d2516,
+whose stage inputs are those of d617ed6. Both levels gave SIGNOFF PASS
+(signoff-tile-12, signoff-top-9), the release bars passed (release-tile-3,
+release-top-3), and every own check and simulation passed. Its hand-off
+views were read back from the same layouts (handoff-3).
 
 2 Data flow
 ===========
@@ -600,7 +610,7 @@ any pin over the bar: 1.75 ns at the slow corner in the block, 70% of
 ``sg13g2_buf_1``'s limit, and the Liberty limits themselves in the tile,
 whose repair works at them. It was added after sign-off's electrical check
 failed a release 1.1 block on one net that the ECO had left at 2.65 ns
-(run clean-7).
+(run r14).
 
 The only clock crossing is the ring crossing (section 4.4). Its paths are
 bounded by a maximum delay of one compute period and carry no hold check.
@@ -701,7 +711,8 @@ the block's flat figure from 116.3 to 90.7 mW, 22% less, and W1 alone to
 94.1 mW, 19% less (run power-trial-2), so W4 was not built. Routed and
 signed off, the tile with W2 failed its 0.3 ns port skew at 0.502 ns (run
 r12), so W2 is off until its ungated branch is balanced again after sizing.
-Release 1.1's figure comes from its routed and signed-off layouts.
+Release 1.1's figure comes from its routed and signed-off layouts
+(section 8.4).
 
 Every RTL change keeps both latencies and bit-exactness against the model,
 and is followed by coverage and mutants. An enable that follows the sample
@@ -709,3 +720,26 @@ stream is covered by the stopped-stream bench (``ddm_top_stop_tb``), which
 stops the stream for 6,000 cycles and more across a map's end, a ring update,
 a status read and both resets. Synchronizers, reset synchronizers and the
 ring's compute side stay on ungated ``clk``.
+
+8.4 Release 1.1
+---------------
+
+Release 1.1, with W1 alone, draws the power listed in the following table
+over the same window, with the SRAMs from their counts (run power-final-1
+on the layouts of clean-7). At the typical corner in ``func`` it is
+112.8 mW, 18.6% below release 1.0's 138.6 mW, so the target of 124.7 mW
+or less is met.
+
+======  ===============  ============  ============
+Mode    Typical (mW)     Slow (mW)     Fast (mW)
+======  ===============  ============  ============
+func    112.8            95.7          137.8
+shift   86.6             72.6          105.2
+======  ===============  ============  ============
+
+The tiles draw 66.9 mW together against 91.0 mW in release 1.0. Their
+drain registers fell from 15.9 to 2.1 mW and their clock trees from 27.5 to
+13.4 mW, while the read-out added 1.4 mW and the stronger fan-out buffers of
+the ECO 2.7 mW. ``shift`` rose by 1.2% to 1.4%. Sign-off's figures fell from
+20.93 to 15.65 mW for the tile (signoff-tile-14) and from 113.5 to 90.7 mW
+for the block (signoff-top-11).

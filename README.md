@@ -10,146 +10,148 @@ each finished 288-cell map on a 32-bit AXI4-Stream port. Four hardened tiles
 specification, the interface, the integration notes and the design review
 are in doc/.
 
-![Routed block, clean-6](runs/ddm_top_routed.png)
+![Routed block, clean-7](runs/ddm_top_routed.png)
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` from a fresh clone with an empty
-build folder (run clean-6) gave SIGNOFF PASS for `ddm_tile` and for
-`ddm_top`, every own check and simulation passed, and `signoff run
---release` passed at both levels. `make handoff` built every view of both
-levels and read all 31 back.
+Release 1.1 is signed off. `make signoff` from a fresh clone of commit
+16985e7 with an empty build folder (run clean-7) gave SIGNOFF PASS for
+`ddm_tile` and for `ddm_top`, every own check and simulation passed, and
+`signoff run --release` passed at both levels after the figures were
+recorded. `make handoff` built every view of both levels and read all 31
+back. The block draws 112.8 mW flat at the typical corner in `func` over its
+sustained workload, 18.6% below release 1.0's 138.6 mW (own-checks-10, run
+record power-final-1), against a target of at least 10%.
 
-Release 1.0 is commit d617ed6. clean-6 ran commit 02d2516, whose stage
-inputs d617ed6 leaves unchanged by their content stamps, and took in
-d617ed6 (the pending rows and the strict antenna check) before the block's
-sign-off. The commits after d617ed6 add records and documents only. RTL
-freeze: commit c6f19aa (specification, section 1.2).
+Release 1.1 is commit c41c2cd. clean-7 ran commit 16985e7, whose stage
+inputs c41c2cd leaves unchanged by their content stamps. c41c2cd lengthens
+the scan reset simulation's shift to 2,500 cycles, since W1 made the block's
+chain 7 2,446 flops long, and that simulation was run again on clean-7's
+netlists (scan-reset-gate-5). The commits after c41c2cd add records and
+documents only. Release 1.0, the previous release, is commit d617ed6 and
+stays buildable from it, with its own README and figures (run clean-6).
 
-clean-6 took 3 hours 20 minutes on 4 threads for the flow and 8 cores for
-each sign-off: 54 minutes for the tile to its views, 79 for the block to its
-GDS, 30 for the block's sign-off, 28 for the own checks and 10 for the
-simulations (run record clean-6). Every figure below comes from clean-6,
-except the flat power rows, which come from power-baseline-1 on clean-6's
-layouts.
+Release 1.1 differs from release 1.0 in the following:
 
-Release 1.1, which is to cut the block's power by at least a tenth with
-every target of release 1.0 held, is in progress and not yet built. So far
-main holds:
-
-- The flat power measurement (`scripts/flat_power.sh`, an own check) and its
-  baseline on release 1.0 (run power-baseline-1): 138.6 mW at the typical
-  corner in `func` with the SRAMs from their access counts, against sign-off's
-  113.5 mW. The plan and its candidates are in the specification, section
-  8.3; the first trial is run power-trial-1.
-- A fix of the flow's one source of run-to-run variation (run repro-1). The
-  register duplication removed buffers in the order of their Tcl handles,
-  which are addresses, so a second clean build of release 1.0 gave other
-  layouts and failed the block's record check on 2 endpoints. Buffers now go
-  in name order. This changes the layouts of both levels, so main's build no
-  longer gives clean-6's layouts. Release 1.0 stays buildable from d617ed6,
-  where repetition holds only as far as the memory layout repeats.
-- The stopped-stream bench (`ddm_top_stop_tb`, design review P5), which
-  runs in coverage and mutants, and the plan reviews' rows P1 to P11 in the
-  design review.
 - W1: the tile's drain registers load once a block and leave through a
-  read-out multiplexer instead of shifting 72 times a block (specification,
-  section 2.5). W2: each tile clock buffer is sized to its loads after the
-  tree (run cts-size-1). At the tree stage, without parasitics, they take
-  the block's flat figure from 116.3 to 90.7 mW (run power-trial-2).
-- The block's SRAM clock branch now starts each column chain beside its
-  root, for the block's clock-path slew (0.222 ns in release 1.0, limit
-  0.230 ns).
-- The first release 1.1 build (run r11) routed the tile at +0.403 ns of
-  setup, and its ECO then fell to -0.685 ns behind weak fan-out buffers. The
-  ECO now bars them at both levels. The second build (run r12) signed off
-  the tile on every check but port skew (0.502 ns at the slow corner
-  against 0.3 ns), which the sized clock buffers had moved, at 14.76 mW
-  against release 1.0's 20.93 mW by sign-off's own figure. W2 is therefore
-  turned off again. A third build with W1 alone (r13) was started and had
-  not finished at this commit. No release 1.1 layout has been signed off, so
-  none of the targets below has been measured on it.
+  read-out multiplexer instead of shifting 72 times a block
+  (specification, section 2.5). Its plan, its review (design review, P1 to
+  P12) and the candidates set aside are in the specification, section 8.
+- The block's SRAM clock branch starts each column chain beside its root,
+  which brought the block's clock-path slew from 0.222 ns to 0.194 ns
+  at the slow corner.
+- The ECO bars weak fan-out buffers at both levels (run r11), and the slew
+  stage after it sizes the driver of any pin over its bar on the extracted
+  layout (run r14).
+- The register duplication removes buffers in name order, so that two
+  builds of one commit repeat (runs repro-1 and repro-2).
+- The flat power measurement (`make own-flat-power`) and the stopped-stream
+  bench (`ddm_top_stop_tb`) are new.
+
+clean-7 took 4 hours 59 minutes on 4 threads for the flow and 8 cores for
+each sign-off, with a second build of the same commit beside it (run record
+clean-7). The second build gave byte-identical stage files of both levels
+through their final databases (repro-2), and r14 gave the same figures on
+another machine of the same kind. Every figure below comes from clean-7
+unless its row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 17,465 cells) | tile-place-3, tile-place-5 |
-| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-9 |
-| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-9 |
+| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 18,607 cells; 17,465 in release 1.0) | tile-place-3, tile-place-5, clean-7 |
+| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-11 |
+| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-11 |
 | Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | v3-top-3 |
 | Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | v2-tile-final |
-| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-12 |
-| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks) | signoff-top-9 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks) | release-tile-3, release-top-3 |
-| Setup and hold, tile | slack not negative | setup +0.381 ns, hold +0.043 ns | signoff-tile-12 |
-| Setup and hold, block | slack not negative | setup +0.336 ns, hold +0.054 ns | signoff-top-9 |
-| Flat setup and hold across the hierarchy | slack not negative | setup +0.306 ns, hold +0.054 ns | own-checks-9 |
-| Port skew, block | 0.5 ns | 0.369 ns slow | signoff-top-9 |
-| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | tile 0.170 ns, block 0.222 ns at slow, none over | own-checks-9 |
-| Tile clock pins against their targets | within 0.10 ns | -0.025 to +0.037 ns slow, -0.018 to -0.002 ns fast | clean-6; the same from `make own-tile-clock` on clean-6 |
-| Utilization, tile and block | 52% (band 50 to 54%) | 53.6% and 53.9% | own-checks-9 |
-| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-12, signoff-top-9 |
-| Channels between tiles | 25 um or less | 20.16 um | own-checks-9 |
-| Clock insertion at the sample ports | 5.1 ns or less | 3.476 ns slow, 1.445 ns fast | own-checks-9 |
-| Static IR drop, tile and block | 2.0% and 1.0% | 0.05% and 0.18% | signoff-tile-12, signoff-top-9 |
-| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-6, run record top-route-8 |
-| Power, block with four tiles, sign-off | reported | 113.5 mW (tiles counted at the tile's own run) | signoff-top-9 |
-| Power, block flat, sustained workload, `func` | release 1.1: 124.7 mW or less at typical | typical 138.6 mW, slow 117.0 mW, fast 169.2 mW (SRAMs from access counts) | power-baseline-1 |
-| Power, block flat, `shift` at 25 MHz | reported | typical 85.5 mW, slow 71.6 mW, fast 104.0 mW | power-baseline-1 |
-| Coverage, lines and branches | 90% | top 100% and 100% (99.8% without the extra bench), tile 100% and 100% | verif-mutants-2 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 30 and 19 | verif-mutants-2 |
-| Coverage and mutants, RTL of main (release 1.1 work) | 90%; 26 of 30 and 14 of 20 | top 100% and 100%, 29 and 15; tile 100% and 99.1%, 29 and 19 | verif-mutants-3 |
-| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists | scan-reset-1, scan-reset-gate-3 |
-| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-7 |
-| Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-7 |
-| Antenna ratios at the tile and SRAM edges (strict deck) | none over 220 (sign-off's notes for this deck) | 8 gates at 200.01 to 206.80, none over 220 | antenna-strict-4 |
+| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-14 |
+| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks) | signoff-top-11 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-5, release-top-4 |
+| Setup and hold, tile | slack not negative | setup +0.437 ns, hold +0.054 ns (1.0: +0.381, +0.043) | signoff-tile-14 |
+| Setup and hold, block | slack not negative | setup +0.272 ns, hold +0.052 ns (1.0: +0.336, +0.054) | signoff-top-11 |
+| Flat setup and hold across the hierarchy | slack not negative | setup +0.272 ns slow, hold +0.052 ns fast in `func` (1.0: +0.306, +0.054) | own-checks-10 |
+| Port skew, tile and block | 0.3 ns and 0.5 ns | 0.240 ns and 0.323 ns slow (1.0: 0.250 and 0.369) | signoff-tile-14, signoff-top-11 |
+| Clock-pin slew at typical, tile and block | 150 ps | 119.2 ps and 116.8 ps | signoff-tile-14, signoff-top-11 |
+| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | tile 0.183 ns, block 0.194 ns at slow, none over (1.0: 0.170 and 0.222) | own-checks-10 |
+| Tile clock pins against their targets | within 0.10 ns | -0.045 to -0.002 ns slow, -0.035 to -0.005 ns fast | own-checks-10 |
+| Utilization, tile and block | 52% (band 50 to 54%) | 53.8% and 53.8% (1.0: 53.6% and 53.9%) | own-checks-10 |
+| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-14, signoff-top-11 |
+| Channels between tiles | 25 um or less | 20.16 um | own-checks-10 |
+| Clock insertion at the sample ports | 5.1 ns or less | 3.643 ns slow, 1.503 ns fast (1.0: 3.476 and 1.445) | own-checks-10 |
+| Static IR drop, tile and block | 2.0% and 1.0% | 0.03% and 0.14% | signoff-tile-14, signoff-top-11 |
+| Current density, tile and block | each layer and cut within its limit | every layer and cut within its limit, at most 26.3% of it (block Metal1, VDD) | own-checks-10 |
+| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-7, run record top-route-8 |
+| Power, tile, sign-off (tile's own run) | reported | 1.1: 15.65 mW; 1.0: 20.93 mW | signoff-tile-14, signoff-tile-12 |
+| Power, block with four tiles, sign-off | reported | 1.1: 90.68 mW; 1.0: 113.46 mW (tiles counted at the tile's own run) | signoff-top-11, signoff-top-9 |
+| Power, block flat, sustained workload, `func` | release 1.1: 124.7 mW or less at typical | 1.1: typical 112.8 mW, slow 95.7 mW, fast 137.8 mW; 1.0: typical 138.6 mW, slow 117.0 mW, fast 169.2 mW (SRAMs from access counts) | own-checks-10, power-baseline-1 |
+| Power, block flat, `shift` at 25 MHz | reported | 1.1: typical 86.6 mW, slow 72.6 mW, fast 105.2 mW; 1.0: typical 85.5 mW, slow 71.6 mW, fast 104.0 mW | own-checks-10, power-baseline-1 |
+| Coverage, lines and branches | 90% | top 100% and 100%, tile 100% and 99.1% | signoff-top-11, signoff-tile-14 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 29 and 19 | signoff-top-11, signoff-tile-14 |
+| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists, after a shift of 2,500 cycles | scan-reset-1, scan-reset-gate-5 |
+| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-8 |
+| Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-8 |
+| Antenna ratios at the tile and SRAM edges (strict deck) | none over 220 (sign-off's notes for this deck) | no gate over 200 (0 markers) | antenna-strict-5 |
 
 Closed: the specification, the bit-exact model, the RTL of both levels
 (frozen; the ring crossing gained an assertion on the status snapshot's
-hold), both testbenches with coverage and mutants, which CI runs, the
-constraints by mode and level with a clock-path transition limit, sign-off
-and the release bars of both levels from one clean `make signoff`, the block
-grid on Metal5, TopMetal1 and TopMetal2, the clock-path slew of both levels,
-the port skew of the block, flat timing across the hierarchy, the tile clock
-branch balance, antennas in sign-off, stages rebuilt by content stamps, the
-hand-off views with their read-back check (`make handoff`), and the
-integration notes (doc/integration.rst).
+hold, and W1 changed the tile's drain), both testbenches with coverage and
+mutants, which CI runs, the stopped-stream bench, the constraints by mode and
+level with a clock-path transition limit, sign-off and the release bars of
+both levels from one clean `make signoff`, the block grid on Metal5,
+TopMetal1 and TopMetal2, the clock-path slew of both levels, the port skew of
+both levels, flat timing across the hierarchy, the tile clock branch
+balance, antennas in sign-off, the flat power measurement, stages rebuilt by
+content stamps and repeated byte for byte, the hand-off views with their
+read-back check (`make handoff`), the integration notes
+(doc/integration.rst), and release 1.1's power target (18.6% lower by the
+flat measurement).
 
-Open: release 1.1 (block power at least 10% lower, not yet built). Nothing
-stands in signoff/pending.
+Open: nothing of release 1.1. W2 (clock buffers sized to their loads) and
+W4 (a clock gate on the block's SRAM read registers) were not built into
+it (specification, section 8.3). Nothing stands in signoff/pending.
 
 Weaknesses seen in the runs:
 
-- The strict antenna deck finds 8 gates over the kit's ratio of 200, at
-  cumulative ratios of 200.01 to 206.80: six SRAM input gates of
-  `u_sram_i2` and two gates of the port buffer `output65`, on the net from
-  `u_stream/map_tdata[19]`.
-  Sign-off's antenna check passes them. The project's check failed at 200
-  until commit d617ed6, which applies the 220 that sign-off's notes let
-  stand on this deck. The ECO's repair at a 15% ratio margin did not reach
-  these gates (run record top-eco-4), and was taken out of the ECO after
-  release 1.0.
-- The block's clock-path slew is 0.222 ns at the slow corner against 0.230
-  ns, at the SRAM column buffer `clk_sram_column3_14068`.
+- The strict antenna deck found no gate over the kit's ratio of 200 on
+  release 1.1's block (antenna-strict-5). Release 1.0's block had 8 gates
+  at 200.01 to 206.80, within the 220 that sign-off's notes let stand on
+  this deck, and no repair was aimed at them, so the next layout may bring
+  such gates back.
 - The block's ECO estimates new nets as short, so its first reroute misses
-  setup (-0.238 ns in clean-6), and a second round on the new extraction
-  meets it.
-- The survivor mutant of the status snapshot's enable still survives: the
-  mutant check simulates the design without assertions, while the new
-  assertion fails 11 of 12 bench runs on the same change made by hand.
-- The release bars ran beside `make signoff` on the same files, the tile's
-  beside the block's flow and the block's beside the block's sign-off
-  (release-top-2). The block's were run again after `make signoff` had
-  recorded its figures (release-top-3). The failing cases of the own checks
-  are not part of `make signoff`, and were run after it (own-checks-fail-3).
+  setup (-0.016 ns in clean-7, -0.238 ns in clean-6), and a second round on
+  the new extraction meets it.
+- The slew stage's bar in the block, 1.75 ns at the slow corner, is 70% of
+  `sg13g2_buf_1`'s Liberty limit. It was chosen because a bar of 1.25 ns
+  left 16 pins (ports and reset synchronizers) that sizing cannot clear,
+  not from a derivation. The tile keeps its Liberty limits, and r14's tile
+  had 7 pins at 1.80 to 1.99 ns at the slow corner within them.
+- Mutant survivors, each read in its run record: the block's six of
+  release 1.0 (run record verification), among them the status snapshot's
+  enable, which the mutant check cannot catch because it simulates the
+  design without assertions while the snapshot's assertion fails 11 of 12
+  bench runs on the same change made by hand; and the tile's two that came
+  with W1, a drain register never reset (its value is never read before a
+  dump loads it) and the read-out register's enable stuck at 1 (it then
+  loads between drains, where the locked tile bench does not look at
+  `drain_*`). Both benches are locked for release 1.1, so the better tests
+  wait for the next release that changes them.
+- The failing cases of the own checks are not part of `make signoff`, and
+  were run after it on the same build (own-checks-fail-4).
 - Stamps do not hash ORFS's own scripts or the tool binaries.
-- Since the fix of repro-1, two builds on this machine give byte-identical
-  tile databases through the tree stage. Another machine of the same kind
-  has not built the fixed flow. If its tools' results differ, its layouts
-  will too, and sign-off's record check, which compares the recorded
-  endpoint counts exactly, fails there while every other check can pass.
+- The flow's scan chain report of the tile gives 474 to 475 flops a chain,
+  while the scan shift simulation of the final netlist counts 474 to 500
+  (scan-shift-8). The simulation's lengths are the ones used, and the
+  cause of the difference in the report was not read.
+- Two builds of release 1.1 on one machine give byte-identical stage files
+  (repro-2), and a build on a second machine of the same kind gave the same
+  figures (r14, whose files were not kept). The GDS files differ in their
+  date records only. On a machine whose tools give other results, the
+  layouts would differ, and sign-off's record check, which compares the
+  recorded endpoint counts exactly, would fail there while every other
+  check can pass.
 - Sign-off's block power counts each tile at the tile's own run and the
-  timer squares the tied SRAM enables' duty, so its 113.5 mW is 18% below
-  the flat figure with the SRAMs counted (power-baseline-1).
+  timer squares the tied SRAM enables' duty, so its 90.68 mW is 20%
+  below the flat figure with the SRAMs counted (own-checks-10). Sign-off's
+  power groups of release 1.0 were not recorded, so only its total
+  (113.46 mW) can be compared.
 - Verilator stops with an internal error when the block's bench is built
   with tracing, so the power measurement records the bench's port changes
   and traces a replay of them, whose outputs are compared with the bench's.
@@ -160,7 +162,7 @@ Weaknesses seen in the runs:
 | --- | --- |
 | `make test` | the landing checks: model self-checks, lock, design, bench, coverage and mutants of both levels, the tile flow through global placement with the floorplan check and its failing case, early sign-off of both levels |
 | `make tile-place`, `make top-place` | synthesis, floorplan, scan, power grid, placement and register duplication of each level |
-| `make tile-final`, `make top-final` | each level to its final database and GDS (clock tree, global route, detailed route, repair after routing, fill) |
+| `make tile-final`, `make top-final` | each level to its final database and GDS (clock tree, global route, detailed route, repair after routing, slew sizing, fill) |
 | `make tile-views` | the tile's LEF and its slow, typical and fast Liberty from the routed tile, one session a view |
 | `make signoff` | both levels to GDS, `signoff run` on each level (the tile's beside the block's flow), the project's own checks, and the scan shift, four-state and scan reset simulations; `SIGNOFF_FLAGS=--record` records the figures, `SIGNOFF_JOBS` sets sign-off's cores (8) |
 | `make own-tile-clock` | each tile's clock pin against its balance target (the block registers' mean arrival less the tile view's insertion), within 0.10 ns at slow and fast |
