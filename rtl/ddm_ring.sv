@@ -249,10 +249,13 @@ module ddm_ring
   end
 
   // Status snapshot
+  // The request rises only with compute-ready, in the cycle in which the
+  // snapshot below loads, so that no handshake after a compute release sends
+  // a snapshot that was not loaded since that release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_request <= 1'b0;
-    end else if (!status_request && !status_ack_sync) begin
+    end else if (compute_ready && !status_request && !status_ack_sync) begin
       status_request <= 1'b1;
     end else if (status_request && status_ack_sync) begin
       status_request <= 1'b0;
