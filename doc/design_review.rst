@@ -220,3 +220,26 @@ R6    medium    The status snapshot's enable mutant survives,   The better test 
                 and sign-off's mutant runs drop assertions.     release 1.1 cannot make. It stays listed as a   mutants 96.7%, control 75%)
                                                                 weakness in the README.
 ====  ========  ==============================================  ==============================================  ==================================================
+
+6 Release 1.1 findings
+======================
+
+The finding of the following table was raised against release 1.1 after it
+was signed off. It is a fault in the RTL of the ring crossing, fixed there
+after the RTL freeze (specification, section 1.2). Each test fails on the
+RTL before the fix.
+
+====  ========  ==============================================  ==============================================  ==================================================
+ID    Severity  Failing case                                    Fix                                             Covering test or run
+====  ========  ==============================================  ==============================================  ==================================================
+S1    high      The status request rose one cycle after a       The status request rises only with              ``ddm_top_tb`` ``+test=status_release``: five
+                compute release, while the snapshot waited      compute-ready, in the cycle in which the        compute resets, each holding a 4-cycle ring
+                for compute-ready, so the first handshake       snapshot loads, so the first handshake after    reset, with captures 0.17 to 0.31 us after the
+                after every release sent a snapshot not         a release carries the counts of 0.              release and a second read, all expecting 0; the
+                loaded since. After power-up a capture 5 to                                                     old RTL read the pre-reset counts in all five.
+                10 ``ring_clk`` edges after the ring release                                                    ``scripts/four_state_sim.sh``: twelve power-ups
+                read unknown bits, and after a compute reset                                                    from unknown state in both release orders,
+                the copy read the pre-reset counts.                                                             captures 0.15 to 0.42 us after the second
+                                                                                                                release; the old RTL read 49 unknown bits in all
+                                                                                                                twelve. Layout: clean-8
+====  ========  ==============================================  ==============================================  ==================================================

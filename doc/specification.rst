@@ -60,7 +60,9 @@ Despread-accumulates per cycle    4L = 48
 The RTL of both levels (rtl/) is frozen at commit c6f19aa, which holds the
 ring crossing fixes (design review, section 3). A later change to the RTL needs
 a reason from a report, a review finding or a failing test, and is entered
-in the design review with its covering test.
+in the design review with its covering test. W1 changed the tile's drain for
+release 1.1 (section 8). After release 1.1, commit 34d8800 made the status
+request wait for compute-ready (design review, S1).
 
 1.3 Release
 -----------
@@ -417,9 +419,11 @@ A compute reset alone does the following.
   a new ``ring_update``. The first map after the reset starts at the first
   epoch that loads that set.
 - The status copy in the ring domain keeps the last status taken before the
-  reset, which is at most about 1 us old. The compute side holds that status through the reset, so a load of
-  the ring's copy that the reset overtakes is never torn, and the counts read
-  0 once the status handshake has run again after the release.
+  reset, which is at most about 1 us old. The compute side holds that status
+  through the reset, so a load of the ring's copy that the reset overtakes is
+  never torn. The first status handshake after the release starts in the
+  cycle in which compute-ready rises and carries the snapshot taken in that
+  cycle, so the counts read 0 once it has run.
 
 A ring reset alone does the following.
 

@@ -295,9 +295,12 @@ class Case:
         self.chain = config
         return self.ring_free
 
-    def read_status(self, at, offset):
+    def read_status(self, at, offset, exact=None):
         """Capture and shift out the status part alone, offset ring cycles
-        after strobe at. The status expected is the one before strobe at."""
+        after strobe at. The status expected is the one before strobe at, or
+        exact, which is then checked in every field."""
+        if exact is not None:
+            self.fixed_status[len(self.captures)] = (exact, (1 << STATUS_BITS) - 1)
         self.ring_words.append(self.rng.getrandbits(RING_BITS))
         self.ring_event(EV_SHIFT, sample=at, flags=FLAG_CAPTURE | FLAG_STATUS_ONLY, offset=offset,
                         param=len(self.ring_words) - 1)
@@ -338,7 +341,7 @@ class Case:
         self.at(pending, lambda model: model.set_pending(config))
         self.pending_windows.append((resume, pending))
 
-    def ring_reset(self, length=4, relative=None, at=None, clocked=None):
+    def ring_reset(self, length=4, relative=None, at=None, clocked=None, offset=0):
         if clocked is not None:
             self.advance(at + 1)
             self.ring_event(EV_RING_RST, sample=at, flags=FLAG_CLOCKED, offset=clocked, length=length)
@@ -349,8 +352,8 @@ class Case:
         else:
             start = max(self.index, self.ring_free) if at is None else at
             self.advance(start)
-            self.ring_event(EV_RING_RST, sample=start, length=length)
-            self.ring_free = start + ring_cycles_to_samples(length + 2)
+            self.ring_event(EV_RING_RST, sample=start, offset=offset, length=length)
+            self.ring_free = start + ring_cycles_to_samples(offset + length + 2)
         self.chain = Config()
         self.committed = None
 
@@ -1104,6 +1107,49 @@ def scenario_status_reset(case):
     case.finish()
 
 
+def scenario_status_release(case):
+    rng = case.rng
+    config = steering_set(rng, BASE_FREQUENCY, code_chip=530, prn_index=24)
+    case.point_signal(18, bin_frequency(BASE_FREQUENCY, 2))
+    start(case, config)
+
+    # Each trial reads two maps and two missed updates, then holds rst_n low
+    # for 10.24 us with a 4-cycle ring reset 4 us into it. The first capture
+    # after the release is sampled on the ring_clk rise that follows the given
+    # number of falls, counted from the first fall after rst_n rises, so 3 to
+    # 7 falls sample it 0.14 to 0.34 us after the rise. Every read after the
+    # release must give 0, because the ring reset cleared the copy and the
+    # compute reset the counts.
+    #
+    # The reset length sets the phase of each release against ring_clk. With
+    # 1257 cycles all five captures fall between 0.16 and 0.32 us, which
+    # those after 4 to 6 falls do at any phase.
+    reset_cycles = 1257
+    for falls in (3, 4, 5, 6, 7):
+        while case.main.map_count < 2 or case.main.missed_count < 2:
+            case.advance(case.index + 1)
+        case.advance(case.index + 300)
+        case.read_status(case.index - 1, 2)
+        case.advance(case.ring_free)
+
+        # Both resets, the ring's inside the compute reset
+        trigger = case.index - 1
+        case.ring_reset(length=4, at=trigger, offset=100)
+        resume = case.compute_reset(length=reset_cycles, offset=1)
+        if Config.status_word(**case.main.status()) != 0:
+            raise RuntimeError(f"{case.name}: status not 0 after the reset at {trigger}")
+        case.read_status(resume - 1, falls, exact=0)
+        case.advance(case.ring_free)
+        case.read_status(case.index - 1, 2, exact=0)
+        case.advance(case.ring_free)
+
+        # The ring reset dropped the committed set, so it is committed again
+        case.shift(config)
+        case.update()
+    case.advance(case.index + 300)
+    case.finish()
+
+
 def scenario_scan_reset(case):
     rng = case.rng
     config = steering_set(rng, BASE_FREQUENCY, code_chip=450, prn_index=13, power_shift=1)
@@ -1392,6 +1438,7 @@ SCENARIOS = {
     "prn_sweep":         (scenario_prn_sweep, 10),
     "ring_reset_update": (scenario_ring_reset_update, 11),
     "status_reset":      (scenario_status_reset, 12),
+    "status_release":    (scenario_status_release, 14),
     "scan_reset":        (scenario_scan_reset, 13),
 }
 

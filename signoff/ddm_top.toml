@@ -108,6 +108,14 @@ top      = "ddm_top_stop_tb"
 files    = ["tests/cases/stream_stop/ddm_top_stop_tb.sv"]
 plusargs = ["+test=map_end", "+test=ring_update", "+test=status_read", "+test=resets"]
 
+# Status read right after a compute release that held a ring reset, at five
+# capture times from 0.17 to 0.31 us (design review, S1). The bench's twelve
+# runs are taken, so it runs here, under coverage and mutants only.
+[[extra_bench]]
+top      = "ddm_top_tb"
+files    = ["tb/ddm_top_tb.sv"]
+plusargs = ["+test=status_release"]
+
 # Coverage
 [[coverage.exclude]]
 module = "ddm_detector"
