@@ -387,9 +387,11 @@ reset (Camphor-DDM interface, section 6).
 
 The specification sets no order between the two resets, and either may be
 asserted alone at any time. After power-up no set exists until the ring
-controller shifts one in and pulses ``ring_update``. The testbench's power-up
-holds both resets and releases ``rst_n`` first, and the other order at
-power-up has not been simulated.
+controller shifts one in and pulses ``ring_update``. The block's testbench
+releases ``rst_n`` first at power-up. The four-state simulation starts from
+unknown state in both orders, with ``ring_rst_n`` released 2 to 21 us after
+``rst_n`` or ``rst_n`` 0.1 to 2 us after ``ring_rst_n``. The first status
+read after the first handshake gives 0 in every field (four-state-9).
 
 ``test_mode`` bypasses both synchronizers, so in ``shift`` each reset pin
 reaches every flop of its domain directly. Both resets must stay high while

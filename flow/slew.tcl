@@ -97,6 +97,27 @@ proc driver_of {pin_name} {
   return ""
 }
 
+# The input port that drives a pin's net, or "".
+proc port_of {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} { return "" }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} { return "" }
+  set net [$db_pin getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+  }
+  return ""
+}
+
+# Inputs under case analysis (test_mode) get no port buffer from
+# buffer_ports, so their wire is driven from the port alone. At clean-8's
+# block test_mode ran 2.9 mm from the west edge to both reset synchronizers
+# with 16 antenna diodes, 0.49 pF, and read 1.80 ns at the slow corner.
+# Such a port gets a buffer beside it, as buffer_ports gives the others.
+set port_buffer sg13g2_buf_8
+
 if {$::env(SLEW_STEP) eq "find"} {
   read_extracted_parasitics 11_slew_before
   set changes [dict create]
@@ -119,18 +140,31 @@ if {$::env(SLEW_STEP) eq "find"} {
     }
     if {!$resized} break
   }
-  set left [slew_misses]
+  # Misses behind an input port wait for its buffer, and are judged after
+  # the reroute.
+  set ports [dict create]
+  set left {}
+  foreach miss [slew_misses] {
+    set port [port_of [lindex $miss 0]]
+    if {$port ne ""} {
+      dict set ports $port $port_buffer
+    } else {
+      lappend left $miss
+    }
+  }
   set handle [open $report_file w]
   set bar [expr {$slew_bar eq "" ? "their Liberty limits" : "$slew_bar ns or their own limit"}]
   puts $handle "# written by flow/slew.tcl: pins over $bar, on the extracted 10_eco"
   foreach miss $first { puts $handle "before [join $miss { }]" }
   dict for {name master} $changes { puts $handle "resized $name $master" }
+  dict for {port master} $ports { puts $handle "buffered port $port $master" }
   foreach miss $left { puts $handle "left [join $miss { }]" }
   close $handle
   set handle [open $change_file w]
   dict for {name master} $changes { puts $handle "$name $master" }
+  dict for {port master} $ports { puts $handle "port $port $master" }
   close $handle
-  puts "slew: [llength $first] pin misses, [dict size $changes] cells resized, [llength $left] misses left"
+  puts "slew: [llength $first] pin misses, [dict size $changes] cells resized, [dict size $ports] ports to buffer, [llength $left] misses left"
   if {[llength $left]} {
     error "slew: [llength $left] pins stay over the bar ([lindex $left 0]), see $report_file"
   }
@@ -142,11 +176,13 @@ if {$::env(SLEW_STEP) eq "find"} {
 # ----------------------------------------------------------------------------
 set changes {}
 set handle [open $change_file]
+set ports {}
 foreach line [split [read $handle] \n] {
   if {[llength $line] == 2} { lappend changes $line }
+  if {[llength $line] == 3 && [lindex $line 0] eq "port"} { lappend ports [lrange $line 1 2] }
 }
 close $handle
-if {![llength $changes]} {
+if {![llength $changes] && ![llength $ports]} {
   file copy -force [stage_file 10_eco] [stage_file 11_slew]
   puts "slew: nothing to change, [file tail [stage_file 10_eco]] kept as it was"
   report_stage 11_slew
@@ -164,6 +200,29 @@ foreach change $changes {
   set inst [$block findInst $name]
   replace_cell $name $master
   lappend changed_insts $inst
+}
+
+# Port buffers, placed 20 um inside the core from the port
+set core [$block getCoreArea]
+set port_count 0
+foreach entry $ports {
+  lassign $entry port master
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set margin [ord::microns_to_dbu 20]
+  set px [expr {min(max($px, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set py [expr {min(max($py, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  insert_buffer -buffer_cell $master -net [[$bterm getNet] getName] \
+    -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] \
+    -buffer_name slew_port_buffer_$port_count -net_name slew_port_net_$port_count
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "slew: port $port drives [llength $iterms] pins after its buffer, not one"
+  }
+  lappend changed_insts [[lindex $iterms 0] getInst]
+  incr port_count
 }
 
 # Only the resized cells move in legalisation, and the neighbours that make
@@ -197,7 +256,7 @@ foreach inst $moved {
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "slew: [llength $changes] cells resized, [expr {[llength $moved] - [llength $changes]}] moved, [dict size $nets] nets routed again"
+puts "slew: [llength $changes] cells resized, $port_count ports buffered, [expr {[llength $moved] - [llength $changed_insts]}] moved, [dict size $nets] nets routed again"
 global_route -end_incremental
 set drc_report [file join $build_dir reports 11_slew.drc.rpt]
 set_routing_layers -signal Metal2-$plan(top_layer,$level) -clock Metal2-$plan(top_layer,$level)
