@@ -154,3 +154,19 @@ scan-shift-8,2026-12-26,both,sim,,,,,,,"scan_shift_sim.sh in clean-7: 17 passed,
 scan-reset-gate-4,2026-12-26,both,sim,,,,,,,"scan_reset_sim.sh on the final netlists of clean-7 with a 2,400-cycle shift, shorter than chain 7: 3 passed, 0 failed"
 scan-reset-gate-5,2026-12-26,both,sim,,,,,,,"scan_reset_sim.sh of c41c2cd (2,500-cycle shift) on the final netlists of clean-7: 3 passed, 0 failed"
 own-checks-fail-4,2026-12-26,both,own,,,,,,,"make own-checks-fail on clean-7: every bad input failed as intended"
+top-bench-s1,2026-12-26,ddm_top,bench,,,,,,,"signoff --only lock,design,bench,coverage,mutants with the status_release case of 7165123: all passed; coverage 100%/100%, mutants 29/30 and 15/20; the case fails on the RTL before 34d8800 (5 of 5 captures read the pre-reset counts)"
+four-state-9,2026-12-26,top,sim,,,,,,,"four_state_sim.sh of 7165123 on the RTL: 13 passed, 0 failed (control outputs and 12 status power-ups); the RTL before 34d8800 fails all 12 power-ups with 49 unknown bits"
+clean-8,2026-12-26,both,make,,,,,,,"make signoff of 34d8800, moved to 7165123 before any sign-off, stopped at the block's slew stage (test_mode 1.80 ns, no driver to size), resumed on a4f7473; SIGNOFF PASS at both levels, own checks 2 of 8 failed (clock-path slew at one block pin, strict antenna 2 gates)"
+signoff-tile-15,2026-12-26,ddm_tile,signoff,0.437,0.000,0.054,,0,409893,"SIGNOFF PASS (27 passed) in clean-8 with --record: figures equal to signoff-tile-14"
+release-tile-6,2026-12-26,ddm_tile,release,0.437,0.000,0.054,,0,409893,"signoff run --release on clean-8's tile after its figures were recorded: SIGNOFF PASS (28 passed)"
+signoff-top-12,2026-12-26,ddm_top,signoff,0.189,0.000,0.030,,0,591772,"SIGNOFF PASS (29 passed) in clean-8 with --record: 92.61 mW, port skew 0.356 ns slow, clock-pin slew 99.1 ps typ, IR 0.16%"
+release-top-5,2026-12-26,ddm_top,release,0.189,0.000,0.030,,0,591772,"signoff run --release on clean-8's block after its figures were recorded: SIGNOFF PASS (30 passed)"
+handoff-5,2026-12-26,both,handoff,,,,,,,"make handoff on clean-8: 31 views read back, 0 failed; block insertion 3.029/1.881/1.262 ns, tile 1.517/0.953/0.639 ns"
+own-checks-11,2026-12-26,both,own,0.189,,0.030,,,,"own checks in clean-8: 2 of 8 failed; clock slew block 0.297 ns at clock_repeater_1443988/A (1 pin over 0.230), tile 0.183; strict antenna 2 gates at 414.46; flat +0.189/+0.030, insertion 3.427/1.421, tile pins +0.006 to +0.072 slow, utilization 53.8%/53.8%, channels 20.16, current density at most 38.4%, flat power 12 passed"
+antenna-strict-6,2026-12-26,ddm_top,own,,,,,,,"strict antenna deck in clean-8: FAIL, 2 gates inside u_tile0 at cumulative 414.46 (Metal4 377.34), 4 within 220; a GDS of the block's 10_eco database gives the same"
+power-final-2,2026-12-26,both,power,,,,,,,"flat_power.sh in clean-8: typical func 100.95 mW (sta), 114.73 mW with SRAMs from access counts (release 1.0: 138.56, -17.2%); slow 97.37, fast 140.04; shift 87.03 / 72.96 / 105.68; 99.96% of pins annotated"
+four-state-10,2026-12-26,top,sim,,,,,,,"four_state_sim.sh in clean-8: 13 passed, 0 failed"
+own-checks-fail-5,2026-12-26,both,own,,,,,,,"make own-checks-fail on clean-8: every bad input failed as intended"
+clock-mid-trial-1,2026-12-26,ddm_top,trial,0.189,,0.004,,0,,"a sg13g2_buf_8 at the routed midpoint of clock_repeater_net_1433978 (1,246 um) on a copy of clean-8's build: 0.14 and 0.11 ns at slow on the flow's extraction, 0 router violations; not signed off, not in the flow"
+scan-shift-9,2026-12-26,both,sim,,,,,,,"scan_shift_sim.sh in clean-8: 17 passed, 0 failed; block chain 7 at 2,446 flops"
+scan-reset-gate-6,2026-12-26,both,sim,,,,,,,"scan_reset_sim.sh (2,500-cycle shift) on the final netlists of clean-8: 3 passed, 0 failed"

@@ -10,151 +10,172 @@ each finished 288-cell map on a 32-bit AXI4-Stream port. Four hardened tiles
 specification, the interface, the integration notes and the design review
 are in doc/.
 
-![Routed block, clean-7](runs/ddm_top_routed.png)
+![Routed block, clean-8](runs/ddm_top_routed.png)
 
 ## Status
 
-Release 1.1 is signed off. `make signoff` from a fresh clone of commit
-16985e7 with an empty build folder (run clean-7) gave SIGNOFF PASS for
-`ddm_tile` and for `ddm_top`, every own check and simulation passed, and
-`signoff run --release` passed at both levels after the figures were
-recorded. `make handoff` built every view of both levels and read all 31
-back. The block draws 112.8 mW flat at the typical corner in `func` over its
-sustained workload, 18.6% below release 1.0's 138.6 mW (own-checks-10, run
-record power-final-1), against a target of at least 10%.
+The design at commit a4f7473 is not signed off. `make signoff` from a
+fresh clone with an empty build folder (run clean-8) gave SIGNOFF PASS for
+`ddm_tile` and for `ddm_top`, and `signoff run --release` passed at both
+levels after the figures were recorded. Two of the project's own checks
+fail on the block, and both stand in signoff/pending (own-checks-11). One
+clock pin, `clock_repeater_1443988/A`, reads 0.297 ns against the
+clock-path limit of 0.230 ns at the slow corner. The strict antenna deck
+finds two gates inside `u_tile0`, by its west edge, at a cumulative ratio
+of 414 against 200. Every other own check and simulation passed.
+`make handoff` built every view of both levels from clean-8's layouts and
+read all 31 back (handoff-5).
 
-Release 1.1 is commit c41c2cd. clean-7 ran commit 16985e7, whose stage
-inputs c41c2cd leaves unchanged by their content stamps. c41c2cd lengthens
-the scan reset simulation's shift to 2,500 cycles, since W1 made the block's
-chain 7 2,446 flops long, and that simulation was run again on clean-7's
-netlists (scan-reset-gate-5). The commits after c41c2cd add records and
-documents only. Release 1.0, the previous release, is commit d617ed6 and
-stays buildable from it, with its own README and figures (run clean-6).
+clean-8 carries the fix of a fault found in release 1.1 (design review,
+S1). The status request of the ring crossing rose one cycle after a compute
+release, while its snapshot waited for compute-ready, so the first status
+read after a reset could give power-up or pre-reset counts. Commit 34d8800
+makes the request wait for compute-ready. The block's case `status_release`
+and twelve four-state power-ups in both reset orders fail on the RTL before
+it and pass on it. Commit a4f7473 lets the slew stage buffer an input port
+whose own net is over its bar, which clean-8's block needed for `test_mode`
+(run record clean-8, section 3).
 
-Release 1.1 differs from release 1.0 in the following:
+clean-8 started from an empty build on commit 34d8800, moved to 7165123
+(tests only) before any sign-off step, stopped at the block's slew stage,
+and was resumed on a4f7473, whose stamps reran only the slew stages and
+what follows them. The commits after a4f7473 add records and documents
+only. The tile came out with clean-7's figures in every report. Every
+figure below comes from clean-8 unless its row names another run.
 
-- W1: the tile's drain registers load once a block and leave through a
-  read-out multiplexer instead of shifting 72 times a block
-  (specification, section 2.5). Its plan, its review (design review, P1 to
-  P12) and the candidates set aside are in the specification, section 8.
-- The block's SRAM clock branch starts each column chain beside its root,
-  which brought the block's clock-path slew from 0.222 ns to 0.194 ns
-  at the slow corner.
-- The ECO bars weak fan-out buffers at both levels (run r11), and the slew
-  stage after it sizes the driver of any pin over its bar on the extracted
-  layout (run r14).
-- The register duplication removes buffers in name order, so that two
-  builds of one commit repeat (runs repro-1 and repro-2).
-- The flat power measurement (`make own-flat-power`) and the stopped-stream
-  bench (`ddm_top_stop_tb`) are new.
-
-clean-7 took 4 hours 59 minutes on 4 threads for the flow and 8 cores for
-each sign-off, with a second build of the same commit beside it (run record
-clean-7). The second build gave byte-identical stage files of both levels
-through their final databases (repro-2), and r14 gave the same figures on
-another machine of the same kind. Every figure below comes from clean-7
-unless its row names another run.
+Release 1.1 (commit c41c2cd, layouts of clean-7) stays the last declared
+release and carries fault S1. Release 1.0 is commit d617ed6 (run
+clean-6). Each stays buildable from its commit, with its own README and
+figures. Release 1.1 differed from release 1.0 in the tile's drain (W1,
+specification, section 8), the SRAM clock branch, the ECO's bar on weak
+fan-out buffers, the slew stage, the ordered buffer removal and the flat
+power measurement.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 18,607 cells; 17,465 in release 1.0) | tile-place-3, tile-place-5, clean-7 |
-| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-11 |
-| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-11 |
+| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 18,607 cells; 17,465 in release 1.0) | tile-place-3, tile-place-5, clean-8 |
+| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-12 |
+| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-12 |
 | Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | v3-top-3 |
 | Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | v2-tile-final |
-| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-14 |
-| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks) | signoff-top-11 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-5, release-top-4 |
-| Setup and hold, tile | slack not negative | setup +0.437 ns, hold +0.054 ns (1.0: +0.381, +0.043) | signoff-tile-14 |
-| Setup and hold, block | slack not negative | setup +0.272 ns, hold +0.052 ns (1.0: +0.336, +0.054) | signoff-top-11 |
-| Flat setup and hold across the hierarchy | slack not negative | setup +0.272 ns slow, hold +0.052 ns fast in `func` (1.0: +0.306, +0.054) | own-checks-10 |
-| Port skew, tile and block | 0.3 ns and 0.5 ns | 0.240 ns and 0.323 ns slow (1.0: 0.250 and 0.369) | signoff-tile-14, signoff-top-11 |
-| Clock-pin slew at typical, tile and block | 150 ps | 119.2 ps and 116.8 ps | signoff-tile-14, signoff-top-11 |
-| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | tile 0.183 ns, block 0.194 ns at slow, none over (1.0: 0.170 and 0.222) | own-checks-10 |
-| Tile clock pins against their targets | within 0.10 ns | -0.045 to -0.002 ns slow, -0.035 to -0.005 ns fast | own-checks-10 |
-| Utilization, tile and block | 52% (band 50 to 54%) | 53.8% and 53.8% (1.0: 53.6% and 53.9%) | own-checks-10 |
-| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-14, signoff-top-11 |
-| Channels between tiles | 25 um or less | 20.16 um | own-checks-10 |
-| Clock insertion at the sample ports | 5.1 ns or less | 3.643 ns slow, 1.503 ns fast (1.0: 3.476 and 1.445) | own-checks-10 |
-| Static IR drop, tile and block | 2.0% and 1.0% | 0.03% and 0.14% | signoff-tile-14, signoff-top-11 |
-| Current density, tile and block | each layer and cut within its limit | every layer and cut within its limit, at most 26.3% of it (block Metal1, VDD) | own-checks-10 |
-| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-7, run record top-route-8 |
-| Power, tile, sign-off (tile's own run) | reported | 1.1: 15.65 mW; 1.0: 20.93 mW | signoff-tile-14, signoff-tile-12 |
-| Power, block with four tiles, sign-off | reported | 1.1: 90.68 mW; 1.0: 113.46 mW (tiles counted at the tile's own run) | signoff-top-11, signoff-top-9 |
-| Power, block flat, sustained workload, `func` | release 1.1: 124.7 mW or less at typical | 1.1: typical 112.8 mW, slow 95.7 mW, fast 137.8 mW; 1.0: typical 138.6 mW, slow 117.0 mW, fast 169.2 mW (SRAMs from access counts) | own-checks-10, power-baseline-1 |
-| Power, block flat, `shift` at 25 MHz | reported | 1.1: typical 86.6 mW, slow 72.6 mW, fast 105.2 mW; 1.0: typical 85.5 mW, slow 71.6 mW, fast 104.0 mW | own-checks-10, power-baseline-1 |
-| Coverage, lines and branches | 90% | top 100% and 100%, tile 100% and 99.1% | signoff-top-11, signoff-tile-14 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 29 and 19 | signoff-top-11, signoff-tile-14 |
-| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists, after a shift of 2,500 cycles | scan-reset-1, scan-reset-gate-5 |
-| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed | scan-shift-8 |
-| Four-state start from reset | no unknown control output | 6 passed, 0 failed | four-state-8 |
-| Antenna ratios at the tile and SRAM edges (strict deck) | none over 220 (sign-off's notes for this deck) | no gate over 200 (0 markers) | antenna-strict-5 |
+| Status read after a reset | 0 in every field once the handshake has run (specification, section 4.2) | 0 in 5 of 5 captures 0.17 to 0.31 us after a compute release, and in 12 of 12 power-ups | signoff-top-12, four-state-10 |
+| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-15 |
+| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks) | signoff-top-12 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-6, release-top-5 |
+| Setup and hold, tile | slack not negative | setup +0.437 ns, hold +0.054 ns (as release 1.1) | signoff-tile-15 |
+| Setup and hold, block | slack not negative | setup +0.189 ns, hold +0.030 ns (1.1: +0.272, +0.052) | signoff-top-12 |
+| Flat setup and hold across the hierarchy | slack not negative | setup +0.189 ns slow, hold +0.030 ns fast in `func` (1.1: +0.272, +0.052) | own-checks-11 |
+| Port skew, tile and block | 0.3 ns and 0.5 ns | 0.240 ns and 0.356 ns slow (1.1: 0.240 and 0.323) | signoff-tile-15, signoff-top-12 |
+| Clock-pin slew at typical, tile and block | 150 ps | 119.2 ps and 99.1 ps | signoff-tile-15, signoff-top-12 |
+| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | missed: tile 0.183 ns; block 0.297 ns slow and 0.232 ns typical at `clock_repeater_1443988/A`, 1 of 9,435 pins over (1.1: 0.194 ns, none over) | own-checks-11 |
+| Tile clock pins against their targets | within 0.10 ns | +0.006 to +0.072 ns slow, -0.011 to +0.029 ns fast | own-checks-11 |
+| Utilization, tile and block | 52% (band 50 to 54%) | 53.8% and 53.8% | own-checks-11 |
+| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-15, signoff-top-12 |
+| Channels between tiles | 25 um or less | 20.16 um | own-checks-11 |
+| Clock insertion at the sample ports | 5.1 ns or less | 3.427 ns slow, 1.421 ns fast (1.1: 3.643 and 1.503) | own-checks-11 |
+| Static IR drop, tile and block | 2.0% and 1.0% | 0.03% and 0.16% | signoff-tile-15, signoff-top-12 |
+| Current density, tile and block | each layer and cut within its limit | every layer and cut within its limit, at most 38.4% of it (block Metal1, VSS; 1.1: 26.3%) | own-checks-11 |
+| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-8, run record top-route-8 |
+| Power, tile, sign-off (tile's own run) | reported | 15.65 mW (1.0: 20.93 mW) | signoff-tile-15, signoff-tile-12 |
+| Power, block with four tiles, sign-off | reported | 92.61 mW (1.1: 90.68 mW; 1.0: 113.46 mW; tiles counted at the tile's own run) | signoff-top-12, signoff-top-11, signoff-top-9 |
+| Power, block flat, sustained workload, `func` | 124.7 mW or less at typical (release 1.1) | typical 114.7 mW, slow 97.4 mW, fast 140.0 mW (1.1: 112.8, 95.7, 137.8; 1.0: 138.6, 117.0, 169.2; SRAMs from access counts), 17.2% below release 1.0 at typical | power-final-2, power-final-1, power-baseline-1 |
+| Power, block flat, `shift` at 25 MHz | reported | typical 87.0 mW, slow 73.0 mW, fast 105.7 mW (1.1: 86.6, 72.6, 105.2; 1.0: 85.5, 71.6, 104.0) | power-final-2, power-baseline-1 |
+| Coverage, lines and branches | 90% | top 100% and 100%, tile 100% and 99.1% | signoff-top-12, signoff-tile-15 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 29 and 19 | signoff-top-12, signoff-tile-15 |
+| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists, after a shift of 2,500 cycles | scan-reset-1, scan-reset-gate-6 |
+| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed (block chain 7 at 2,446 flops, within the 2,500-cycle shift) | scan-shift-9 |
+| Four-state start from reset | no unknown control output | 13 passed, 0 failed: the control outputs (6 checks in one run) and 12 power-ups reading the status part | four-state-10 |
+| Antenna ratios at the tile and SRAM edges (strict deck) | none over 220 (sign-off's notes for this deck) | missed: 2 gates inside `u_tile0` at 414.46 (Metal4 377.34), and 4 at 200.86 to 205.04 within 220 (1.1: 0 markers) | antenna-strict-6 |
 
 Closed: the specification, the bit-exact model, the RTL of both levels
 (frozen; the ring crossing gained an assertion on the status snapshot's
-hold, and W1 changed the tile's drain), both testbenches with coverage and
+hold and, after release 1.1, the status request's wait for compute-ready,
+and W1 changed the tile's drain), both testbenches with coverage and
 mutants, which CI runs, the stopped-stream bench, the constraints by mode and
 level with a clock-path transition limit, sign-off and the release bars of
-both levels from one clean `make signoff`, the block grid on Metal5,
-TopMetal1 and TopMetal2, the clock-path slew of both levels, the port skew of
-both levels, flat timing across the hierarchy, the tile clock branch
-balance, antennas in sign-off, the flat power measurement, stages rebuilt by
-content stamps and repeated byte for byte, the hand-off views with their
-read-back check (`make handoff`), the integration notes
-(doc/integration.rst), and release 1.1's power target (18.6% lower by the
-flat measurement).
+both levels from one `make signoff`, the block grid on Metal5, TopMetal1
+and TopMetal2, the tile's clock-path slew, the port skew of both
+levels, flat timing across the hierarchy, the tile clock branch balance,
+antennas in sign-off, the flat power measurement, stages rebuilt by content
+stamps, the hand-off views with their read-back check (`make handoff`), the
+integration notes (doc/integration.rst), release 1.1's power target, and
+fault S1 of the design review.
 
-Open: nothing of release 1.1. W2 (clock buffers sized to their loads) and
-W4 (a clock gate on the block's SRAM read registers) were not built into
-it (specification, section 8.3). Nothing stands in signoff/pending.
+Open: two own checks of the block, listed in signoff/pending. The first is
+the clock-path slew at one pin. The tree stage placed two repeaters for a
+300 um path round the macros, the router took 1.2 mm along the top of the
+die between them, and the slew stage does not see clock pins, because the
+timer's slew check does not apply the constraints' clock-path limit. A
+trial on a copy of clean-8's build put a `sg13g2_buf_8` at the routed net's
+midpoint, which brought both pins to 0.14 ns or less (run record clean-8,
+section 6); it is not part of the flow. The second is the strict antenna
+deck's two gates by `u_tile0`'s west edge, whose net was not read (run
+record clean-8, section 5). W2 (clock buffers sized to their loads) and W4
+(a clock gate on the block's SRAM read registers) were not built
+(specification, section 8.3).
 
 Weaknesses seen in the runs:
 
-- The strict antenna deck found no gate over the kit's ratio of 200 on
-  release 1.1's block (antenna-strict-5). Release 1.0's block had 8 gates
-  at 200.01 to 206.80, within the 220 that sign-off's notes let stand on
-  this deck, and no repair was aimed at them, so the next layout may bring
-  such gates back.
-- The block's ECO estimates new nets as short, so its first reroute misses
-  setup (-0.016 ns in clean-7, -0.238 ns in clean-6), and a second round on
-  the new extraction meets it.
+- The block's hold slack at sign-off fell from +0.052 ns (clean-7) to
+  +0.030 ns, on a path from an SRAM read register to the detector. The
+  slew stage's report, on the flow's own port constraints, reads +0.004 ns
+  from `steer_valid` to `steer_taken`. Both are met, and neither has the
+  margin of release 1.1.
+- The sample input ports' setup slack at the slow corner fell from 2.757 ns
+  (clean-7) to 1.658 ns, so the upstream copy's output may now lead the
+  block's clock by at most 3.40 ns less the wire delay, against 4.49 ns
+  before (integration notes, section 4.2).
+- `test_mode` gets no port buffer at placement, because buffer_ports skips
+  an input under case analysis. The slew stage adds one only when the net
+  is over its bar, as in clean-8. Buffering such inputs at placement would
+  change every later stage of the block and was not done.
+- clean-8 was resumed on its own build after the slew stage changed, so
+  its stages before the slew stage come from the first pass on 34d8800,
+  whose stage inputs differ from a4f7473's only in the slew stage. No
+  second build of a4f7473 from an empty folder was made. The tile's figures
+  equal clean-7's in every report that both runs wrote.
+- The block's case `status_release` runs as an extra bench of sign-off,
+  since the design's bench has its twelve runs, so it counts for coverage
+  and mutants but not for the bench check at a release. It does not catch
+  the status snapshot's enable mutant, because every count after the
+  release is 0 with or without it.
+- One of the twelve four-state power-ups (ring first, `rst_n` 0.1 us
+  later, capture 0.15 us after it) samples the capture in the cycle in
+  which the status copy first loads. It fails on the RTL before the fix only
+  because that RTL ran its handshake a cycle earlier.
+- The block's ECO estimates new nets as short. In clean-8 its first reroute
+  met setup (+0.189 ns), where clean-7's missed by 0.016 ns and needed a
+  second round.
 - The slew stage's bar in the block, 1.75 ns at the slow corner, is 70% of
   `sg13g2_buf_1`'s Liberty limit. It was chosen because a bar of 1.25 ns
   left 16 pins (ports and reset synchronizers) that sizing cannot clear,
-  not from a derivation. The tile keeps its Liberty limits, and r14's tile
-  had 7 pins at 1.80 to 1.99 ns at the slow corner within them.
+  not from a derivation.
 - Mutant survivors, each read in its run record: the block's six of
   release 1.0 (run record verification), among them the status snapshot's
   enable, which the mutant check cannot catch because it simulates the
   design without assertions while the snapshot's assertion fails 11 of 12
   bench runs on the same change made by hand; and the tile's two that came
-  with W1, a drain register never reset (its value is never read before a
-  dump loads it) and the read-out register's enable stuck at 1 (it then
-  loads between drains, where the locked tile bench does not look at
-  `drain_*`). Both benches are locked for release 1.1, so the better tests
-  wait for the next release that changes them.
+  with W1 (run record verif-mutants-3). The locked benches wait for the
+  next release that changes them.
 - The failing cases of the own checks are not part of `make signoff`, and
-  were run after it on the same build (own-checks-fail-4).
+  were run after it on the same build (own-checks-fail-5).
 - Stamps do not hash ORFS's own scripts or the tool binaries.
 - The flow's scan chain report of the tile gives 474 to 475 flops a chain,
-  while the scan shift simulation of the final netlist counts 474 to 500
-  (scan-shift-8). The simulation's lengths are the ones used, and the
-  cause of the difference in the report was not read.
-- Two builds of release 1.1 on one machine give byte-identical stage files
-  (repro-2), and a build on a second machine of the same kind gave the same
-  figures (r14, whose files were not kept). The GDS files differ in their
-  date records only. On a machine whose tools give other results, the
-  layouts would differ, and sign-off's record check, which compares the
-  recorded endpoint counts exactly, would fail there while every other
+  while the scan shift simulation of the final netlist counts 474 to 500.
+  The simulation's lengths are the ones used, and the cause of the
+  difference in the report was not read.
+- Sign-off's record check compares the recorded figures exactly, so a
+  machine whose tools give other layouts would fail it while every other
   check can pass.
 - Sign-off's block power counts each tile at the tile's own run and the
-  timer squares the tied SRAM enables' duty, so its 90.68 mW is 20%
-  below the flat figure with the SRAMs counted (own-checks-10). Sign-off's
-  power groups of release 1.0 were not recorded, so only its total
-  (113.46 mW) can be compared.
+  timer squares the tied SRAM enables' duty, so it lies below the flat
+  figure with the SRAMs counted. Sign-off's power groups of release 1.0
+  were not recorded, so only its total (113.46 mW) can be compared.
 - Verilator stops with an internal error when the block's bench is built
   with tracing, so the power measurement records the bench's port changes
   and traces a replay of them, whose outputs are compared with the bench's.
+- The new four-state bench repeats the locked bench's clocks and design
+  instance, since the locked file cannot be shared.
 
 ## Use
 
