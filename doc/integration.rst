@@ -37,7 +37,7 @@ signoff-tile-15      ddm_tile  sign-off of the clean-8 tile, SIGNOFF PASS,
                                27 passed
 signoff-top-12       ddm_top   sign-off of the clean-8 block with the tile's
                                views, SIGNOFF PASS, 29 passed
-release-tile-6       ddm_tile  release bars of sign-off on the clean-8 tile,
+release-tile-7       ddm_tile  release bars of sign-off on the clean-8 tile,
                                SIGNOFF PASS, 28 passed
 release-top-5        ddm_top   release bars of sign-off on clean-8, run once
                                clean-8 had recorded its figures, SIGNOFF PASS,
@@ -61,9 +61,10 @@ and it went on at commit a4f7473 from the slew stage of both levels, with the
 earlier stages kept. The commits between the two change the slew stage, the
 four-state simulation and the tests, and leave the RTL and the other stages
 as they were. The tile's slew stage changed nothing. release-tile-6 ran on
-the tile before its slew stage was repeated. Its inputs equal those of
-signoff-tile-15 except the GDS, and the GDS that the two runs' DRC checked
-differs only in its date records.
+the tile of the first pass, and release-tile-7 on the tile as clean-8 left
+it, both with SIGNOFF PASS and 28 passed. The GDS that the DRC of
+release-tile-6 and signoff-tile-15 checked differs only in its date
+records.
 
 2 Outline and pins
 ==================
@@ -538,7 +539,7 @@ reads 377.34 on Metal4 (414.46 cumulative). Four more gates lie within 1.1
 times the ratio (200.86 to 205.04), and the deck gives 26 markers in all
 (antenna-strict-6). The check therefore fails, even with the allowance of
 up to 220 that sign-off's notes for the kit let stand on this deck. The
-release bars of sign-off pass for the tile (release-tile-6, 28 passed) and
+release bars of sign-off pass for the tile (release-tile-7, 28 passed) and
 for the block (release-top-5, 30 passed, run after clean-8 had recorded its
 figures).
 

@@ -73,7 +73,7 @@ is over its bar (commit a4f7473). The layouts of that design come from run
 clean-8, a ``make signoff`` from an empty build, resumed by its stamps after
 the slew stage change, with its figures recorded. Both levels gave SIGNOFF
 PASS (signoff-tile-15, signoff-top-12), the release bars passed after the
-figures were recorded (release-tile-6, release-top-5), and the hand-off
+figures were recorded (release-tile-7, release-top-5), and the hand-off
 views of both levels were built and read back from the same layouts
 (handoff-5). Two own checks failed on the block (own-checks-11): a clock pin
 reads 0.297 ns against the clock-path limit of section 7, and the strict

@@ -111,9 +111,10 @@ Both levels gave SIGNOFF PASS with --record::
 
 The lock check has no lock folder beside a fresh clone. The release bars
 ran after each level's sign-off had recorded its figures, each in its own
-output folder::
+output folder. release-tile-6 ran on the tile of the first pass, and
+release-tile-7 again on the tile that the second pass rebuilt::
 
-    SIGNOFF PASS ddm_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults   (release-tile-6)
+    SIGNOFF PASS ddm_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults   (release-tile-6, release-tile-7)
     SIGNOFF PASS ddm_top: 30 passed; not applicable: lock, frozen, rebuilt, faults                    (release-top-5)
 
 The main figures are listed in the following table against clean-7

@@ -170,3 +170,4 @@ own-checks-fail-5,2026-12-26,both,own,,,,,,,"make own-checks-fail on clean-8: ev
 clock-mid-trial-1,2026-12-26,ddm_top,trial,0.189,,0.004,,0,,"a sg13g2_buf_8 at the routed midpoint of clock_repeater_net_1433978 (1,246 um) on a copy of clean-8's build: 0.14 and 0.11 ns at slow on the flow's extraction, 0 router violations; not signed off, not in the flow"
 scan-shift-9,2026-12-26,both,sim,,,,,,,"scan_shift_sim.sh in clean-8: 17 passed, 0 failed; block chain 7 at 2,446 flops"
 scan-reset-gate-6,2026-12-26,both,sim,,,,,,,"scan_reset_sim.sh (2,500-cycle shift) on the final netlists of clean-8: 3 passed, 0 failed"
+release-tile-7,2026-12-26,ddm_tile,release,0.437,0.000,0.054,,0,409893,"signoff run --release on the tile as clean-8's second pass rebuilt it: SIGNOFF PASS (28 passed)"

@@ -61,7 +61,7 @@ power measurement.
 | Status read after a reset | 0 in every field once the handshake has run (specification, section 4.2) | 0 in 5 of 5 captures 0.17 to 0.31 us after a compute release, and in 12 of 12 power-ups | signoff-top-12, four-state-10 |
 | Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-15 |
 | Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks) | signoff-top-12 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-6, release-top-5 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-7, release-top-5 |
 | Setup and hold, tile | slack not negative | setup +0.437 ns, hold +0.054 ns (as release 1.1) | signoff-tile-15 |
 | Setup and hold, block | slack not negative | setup +0.189 ns, hold +0.030 ns (1.1: +0.272, +0.052) | signoff-top-12 |
 | Flat setup and hold across the hierarchy | slack not negative | setup +0.189 ns slow, hold +0.030 ns fast in `func` (1.1: +0.272, +0.052) | own-checks-11 |
