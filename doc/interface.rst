@@ -163,12 +163,12 @@ and ignored while it is in reset.
   happens at once, or, while a transfer holds the committed set, as soon as the
   hold ends (within 12 ``ring_clk`` cycles).
 
-The controller must keep ``ring_shift`` and ``ring_capture`` low for 16
-``ring_clk`` cycles after each ``ring_update``, so that the chain still holds
-the set when a delayed commit takes it. A set is pending in the compute domain
-within 12 ``ring_clk`` cycles after its commit, plus 33 ``clk`` cycles if a
-freeze falls in that time. If a second update is committed before the first
-was captured, only the newer set is applied.
+The controller must keep ``ring_shift`` and ``ring_capture`` low in the cycle
+of each ``ring_update`` and for the 16 ``ring_clk`` cycles after it, so that
+the chain still holds the set when a delayed commit takes it. A set is
+pending in the compute domain within 12 ``ring_clk`` cycles after its commit,
+plus 33 ``clk`` cycles if a freeze falls in that time. If a second update is
+committed before the first was captured, only the newer set is applied.
 
 4 Steering link
 ===============
@@ -178,7 +178,8 @@ happens in a cycle with ``steer_valid`` and ``steer_ready`` both high.
 ``steer_ready`` is high whenever the compute domain is out of reset, so the
 link never stalls in operation. The newest residual replaces an older one that
 was not yet used. A transfer in the cycle in which the freeze sample is on
-``sample_in_*`` is kept for the next freeze.
+``sample_in_*`` is kept for the next freeze, and the freeze of that cycle
+uses the residual that was waiting before it.
 
 5 Access rules and order
 ========================

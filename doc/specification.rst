@@ -248,8 +248,9 @@ zero and the PRN index is 0.
 
 The block timer counts strobed samples while the compute domain is out of
 reset. Sample 0 of a block carries ``dump``. The first strobe after a compute
-reset is sample 0 of block 0 of an interval. An interval has ``length``
-blocks, where ``length`` is the active coherent length (16 after a reset).
+reset, at the third ``clk`` edge after ``rst_n`` rises or later, is sample 0
+of block 0 of an interval. An interval has ``length`` blocks, where
+``length`` is the active coherent length (16 after a reset).
 
 Settings travel as one set. A set is the configuration part of the ring
 (section 4.3): the model set (phase, frequency, rate and spacing of the eight
@@ -345,9 +346,11 @@ map. A setting that changes during a map applies from the next map.
 
 After the detector's last write of a map's last interval, the two power SRAMs
 swap and the finished map starts to stream. If the previous map is still
-streaming at that point, the new map is dropped, the overflow count rises by
-one (saturating at 65535) and the next map starts clean in the same SRAM. The
-map count rises by one for each map that starts to stream (modulo 2^16).
+streaming at that point (seen at the ports, if its last beat is taken later
+than 7 cycles before the cycle in which the new map's first beat would be
+valid), the new map is dropped, the overflow count rises by one (saturating
+at 65535) and the next map starts clean in the same SRAM. The map count rises
+by one for each map that starts to stream (modulo 2^16).
 
 2.10 Map order and stream
 -------------------------
@@ -394,6 +397,9 @@ Name            Value
 ``shift``       scan shift, ``scan_en`` = 1 and ``test_mode`` = 1
 ==============  =============================================================
 
+``ring_clk`` may stop while the ring controls are low and ``rst_n`` is high.
+The status copy is not refreshed while it is stopped.
+
 Every flip-flop is scanned. Clock gates are ``ddm_clock_gate`` cells whose test
 enable is ``scan_en``. ``test_mode`` bypasses both reset synchronizers, so the
 resets come straight from their pins in test. The tile has no reset
@@ -432,11 +438,13 @@ A compute reset alone does the following.
   a new ``ring_update``. The first map after the reset starts at the first
   epoch that loads that set.
 - The status copy in the ring domain keeps the last status taken before the
-  reset, which is at most about 1 us old. The compute side holds that status
-  through the reset, so a load of the ring's copy that the reset overtakes is
-  never torn. The first status handshake after the release starts in the
-  cycle in which compute-ready rises and carries the snapshot taken in that
-  cycle, so the counts read 0 once it has run.
+  reset, which is at most 1 us old while ``ring_clk`` runs. The compute side
+  holds that status through the reset, so a load of the ring's copy that the
+  reset overtakes is never torn. No status handshake starts while the compute
+  domain is in reset, so after a ring reset inside it the copy reads 0 until
+  the handshake runs after the release. The first status handshake after the
+  release starts in the cycle in which compute-ready rises and carries the
+  snapshot taken in that cycle, so the counts read 0 once it has run.
 
 A ring reset alone does the following.
 
@@ -451,7 +459,8 @@ A ring reset alone does the following.
   plus 33 ``clk`` cycles if a freeze falls in that time, may or may not reach
   the compute domain, but it is never torn.
 - The status copy in the ring domain reads 0 until the status handshake has
-  run once after the release (about 0.4 us).
+  run once after the release (within 0.4 us, while the compute domain is out
+  of reset).
 
 4.3 Configuration ring
 ----------------------
@@ -484,9 +493,9 @@ through a ``ddm_sync`` two-flop synchronizer.
 
 Status (the three counts and the tracking flag) crosses the other way under a
 second four-phase handshake that runs continuously, so the status that
-``ring_capture`` loads is at most about 1 us old. The map and overflow counts
-change when the detector finishes a map's last interval, up to 8 blocks after
-that interval ends.
+``ring_capture`` loads is at most 1 us old while ``ring_clk`` runs. The map
+and overflow counts change when the detector finishes a map's last interval,
+up to 8 blocks at L = 12, and 10 blocks at L = 20, after that interval ends.
 
 5 Ports
 =======
