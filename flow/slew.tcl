@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# slew.tcl : last repair of slew misses on the routed and extracted wires
+# slew.tcl : last repairs on the routed and extracted wires
 # ----------------------------------------------------------------------------
 # The ECO's repair_design judges the nets that it works on by its own wire
 # estimate (EST-0027: wire load models, of which the kit has none), not by
@@ -12,10 +12,11 @@
 # This stage reads the extracted wires, gives the driver of each pin over
 # the bar the next stronger cell of its own kind until no pin is over, then
 # legalizes the changed cells and routes again only the nets of the cells
-# that changed or moved. Extraction drops the router's patches from the
-# database in memory, so the misses are found in one session
-# (SLEW_STEP=find) and the cells are changed in a second one, on the
-# database as the ECO wrote it (SLEW_STEP=apply).
+# that changed or moved. Clock nets over the clock-path bar and tile inputs
+# without a diode are mended in the same pass. Extraction drops the
+# router's patches from the database in memory, so the misses are found in
+# one session (SLEW_STEP=find) and the cells are changed in a second one, on
+# the database as the ECO wrote it (SLEW_STEP=apply).
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
@@ -111,7 +112,217 @@ proc port_of {pin_name} {
   return ""
 }
 
-# Inputs under case analysis (test_mode) get no port buffer from
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+# report_check_types does not apply set_max_transition -clock_path, so the
+# clock pins are read here. At clean-8's block the tree stage placed a
+# repeater pair for a 300 um path round the macros, and the router took
+# 1.25 mm along the top of the die: 0.297 ns at the slow corner against the
+# constraints' 0.230 ns. Such a net gets a sg13g2_buf_8 at the middle of its
+# routed path. The bar leaves 30 ps of the limit for sign-off's extraction.
+set clock_bar 0.200
+set clock_repeater sg13g2_buf_8
+
+# Load pins of every clock tree over the bar, as "pin slew" pairs. A net
+# driven from a clock port has the slew that the constraints give the port,
+# which the level above sets in the flat design, and is left out.
+proc clock_misses {} {
+  global clock_bar
+  set pins [dict create]
+  foreach clock [all_clocks] {
+    foreach pin [get_fanout -from [get_property $clock sources] -flat] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set misses {}
+  dict for {name pin} $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_bar} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driven 1 }
+    }
+    if {!$driven && [llength [$net getBTerms]]} {
+      puts "slew: clock pin $name [format %.3f $slew] ns behind a port, left to the level above"
+      continue
+    }
+    lappend misses [list $name $slew]
+  }
+  return $misses
+}
+
+# The point of a routed net at half the path from its driver to one load,
+# in database units, kept off the macros and the core's edge. The path is
+# taken over the wire's segments, split where another segment ends on them,
+# with vias joining layers at one point.
+proc route_midpoint {net driver load} {
+  global block
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments {}
+  set last ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $last ne $point} { lappend segments [list $last $point] }
+      set last $point
+    }
+  }
+
+  # Graph of the segments, split at every end point that lies on them
+  set points [lsort -unique [concat {*}$segments]]
+  set edges [dict create]
+  foreach segment $segments {
+    lassign $segment a b
+    lassign $a ax ay
+    lassign $b bx by
+    set on [list $a $b]
+    foreach point $points {
+      lassign $point px py
+      if {$px >= min($ax, $bx) && $px <= max($ax, $bx) && $py >= min($ay, $by) && $py <= max($ay, $by)} {
+        lappend on $point
+      }
+    }
+    set on [lsort -unique $on]
+    set on [lsort -command [list apply {{ax ay p q} {
+      expr {abs([lindex $p 0] - $ax) + abs([lindex $p 1] - $ay) - abs([lindex $q 0] - $ax) - abs([lindex $q 1] - $ay)}
+    }} $ax $ay] $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      set p [lindex $on [expr {$i - 1}]]
+      set q [lindex $on $i]
+      set length [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
+      dict lappend edges $p [list $q $length]
+      dict lappend edges $q [list $p $length]
+    }
+  }
+  if {![dict size $edges]} { return "" }
+
+  # Nodes at the driver and the load
+  set ends {}
+  foreach iterm [list $driver $load] {
+    set box [$iterm getBBox]
+    set best ""
+    dict for {point -} $edges {
+      lassign $point px py
+      set dx [expr {max(0, [$box xMin] - $px, $px - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - $py, $py - [$box yMax])}]
+      if {$best eq "" || $dx + $dy < $best_distance} {
+        set best $point
+        set best_distance [expr {$dx + $dy}]
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends start end
+
+  # Shortest path from driver to load
+  set distance [dict create $start 0]
+  set previous [dict create]
+  set open [list $start]
+  set done [dict create]
+  while {[llength $open]} {
+    set node [lindex [lsort -command [list apply {{distance p q} {
+      expr {[dict get $distance $p] - [dict get $distance $q]}
+    }} $distance] $open] 0]
+    set open [lsearch -all -inline -not -exact $open $node]
+    dict set done $node 1
+    if {$node eq $end} break
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      if {[dict exists $done $next]} continue
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} { lappend open $next }
+        dict set distance $next $through
+        dict set previous $next $node
+      }
+    }
+  }
+  if {![dict exists $distance $end]} { return "" }
+  set path [list $end]
+  while {[lindex $path 0] ne $start} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  set total [dict get $distance $end]
+
+  # Placeable points every 2 um along the path, the one nearest half way
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 10]
+  set halo [ord::microns_to_dbu 5]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set step [ord::microns_to_dbu 2]
+  set walked 0
+  set best ""
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] ax ay
+    lassign [lindex $path $i] bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    for {set along 0} {$along <= $length} {incr along $step} {
+      set fraction [expr {$length ? double($along) / $length : 0.0}]
+      set x [expr {round($ax + ($bx - $ax) * $fraction)}]
+      set y [expr {round($ay + ($by - $ay) * $fraction)}]
+      set off [expr {abs($walked + $along - $total / 2.0)}]
+      if {$best ne "" && $off >= $best_off} continue
+      if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} continue
+      set clear 1
+      foreach box $macros {
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      set best [list $x $y $total]
+      set best_off $off
+    }
+    incr walked $length
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Tile inputs
+# ----------------------------------------------------------------------------
+# The global route stage gives each tile input a diode (the tile's abstract
+# has no antenna areas), but hold repair later puts buffers between some
+# diodes and their tile pins. At clean-8's block, hold5209 drove u_tile0's
+# west_code over 340 um of Metal4 and 288 um of Metal5 without a diode, and
+# the strict antenna deck read a ratio of 414 on the tile's input gate. Each
+# tile input whose net has no diode gets one beside the pin.
+set diode_master sg13g2_antennanp
+
+proc tile_inputs_without_diode {} {
+  global diode_master
+  set found {}
+  foreach tile [instances_of ddm_tile] {
+    foreach iterm [$tile getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set block_cells 0
+      set diodes 0
+      foreach other [$net getITerms] {
+        set master [[$other getInst] getMaster]
+        if {[$master getName] eq $diode_master} { incr diodes }
+        if {![$master isBlock]} { incr block_cells }
+      }
+      if {$diodes || (!$block_cells && ![llength [$net getBTerms]])} continue
+      lappend found [list [$net getName] "[$tile getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+
+
 # buffer_ports, so their wire is driven from the port alone. At clean-8's
 # block test_mode ran 2.9 mm from the west edge to both reset synchronizers
 # with 16 antenna diodes, 0.49 pF, and read 1.80 ns at the slow corner.
@@ -120,6 +331,34 @@ set port_buffer sg13g2_buf_8
 
 if {$::env(SLEW_STEP) eq "find"} {
   read_extracted_parasitics 11_slew_before
+
+  # Clock nets over the bar, split where the worst load's path is half done
+  set clock_first [lsort -real -decreasing -index 1 [clock_misses]]
+  set clock_nets [dict create]
+  foreach miss $clock_first {
+    set db_pin [sta::sta_to_db_pin [sta::find_pin [lindex $miss 0]]]
+    dict lappend clock_nets [[$db_pin getNet] getName] [list [lindex $miss 0] $db_pin]
+  }
+  set clocks {}
+  set clock_left {}
+  dict for {net_name loads} $clock_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set point ""
+    if {$driver ne "" && [$net getWire] ne "NULL"} {
+      set point [route_midpoint $net $driver [lindex $loads 0 1]]
+    }
+    if {$point eq ""} {
+      lappend clock_left "$net_name, no driving cell or routed path"
+      continue
+    }
+    lassign $point x y length
+    lappend clocks [list $net_name [lmap load $loads {lindex $load 0}] $x $y $length]
+  }
+
   set changes [dict create]
   set first [slew_misses]
   for {set round 0} {$round < 4} {incr round} {
@@ -152,6 +391,8 @@ if {$::env(SLEW_STEP) eq "find"} {
       lappend left $miss
     }
   }
+  set diodes [tile_inputs_without_diode]
+
   set handle [open $report_file w]
   set bar [expr {$slew_bar eq "" ? "their Liberty limits" : "$slew_bar ns or their own limit"}]
   puts $handle "# written by flow/slew.tcl: pins over $bar, on the extracted 10_eco"
@@ -159,14 +400,33 @@ if {$::env(SLEW_STEP) eq "find"} {
   dict for {name master} $changes { puts $handle "resized $name $master" }
   dict for {port master} $ports { puts $handle "buffered port $port $master" }
   foreach miss $left { puts $handle "left [join $miss { }]" }
+  puts $handle "# clock pins over $clock_bar ns"
+  foreach miss $clock_first { puts $handle "clock before [join $miss { }]" }
+  foreach entry $clocks {
+    lassign $entry net_name pins x y length
+    puts $handle [format "clock repeater %s %s on %s, routed %.2f um, at (%.2f, %.2f) um" $clock_repeater \
+      $net_name [join $pins {, }] [ord::dbu_to_microns $length] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  foreach entry $clock_left { puts $handle "clock left $entry" }
+  foreach entry $diodes { puts $handle "diode for [lindex $entry 1] on [lindex $entry 0]" }
   close $handle
   set handle [open $change_file w]
   dict for {name master} $changes { puts $handle "$name $master" }
   dict for {port master} $ports { puts $handle "port $port $master" }
+  foreach entry $clocks {
+    lassign $entry net_name pins x y
+    puts $handle [list clock $net_name $pins $x $y $clock_repeater]
+  }
+  foreach entry $diodes { puts $handle [list diode {*}$entry] }
   close $handle
   puts "slew: [llength $first] pin misses, [dict size $changes] cells resized, [dict size $ports] ports to buffer, [llength $left] misses left"
+  puts "slew: [llength $diodes] tile inputs without a diode"
+  puts "slew: [llength $clock_first] clock pins over $clock_bar ns, [llength $clocks] clock nets to split, [llength $clock_left] left"
   if {[llength $left]} {
     error "slew: [llength $left] pins stay over the bar ([lindex $left 0]), see $report_file"
+  }
+  if {[llength $clock_left]} {
+    error "slew: [llength $clock_left] clock nets can't be split ([lindex $clock_left 0]), see $report_file"
   }
   exit
 }
@@ -177,12 +437,16 @@ if {$::env(SLEW_STEP) eq "find"} {
 set changes {}
 set handle [open $change_file]
 set ports {}
+set clocks {}
+set diodes {}
 foreach line [split [read $handle] \n] {
   if {[llength $line] == 2} { lappend changes $line }
   if {[llength $line] == 3 && [lindex $line 0] eq "port"} { lappend ports [lrange $line 1 2] }
+  if {[llength $line] == 6 && [lindex $line 0] eq "clock"} { lappend clocks [lrange $line 1 end] }
+  if {[llength $line] == 3 && [lindex $line 0] eq "diode"} { lappend diodes [lrange $line 1 2] }
 }
 close $handle
-if {![llength $changes] && ![llength $ports]} {
+if {![llength $changes] && ![llength $ports] && ![llength $clocks] && ![llength $diodes]} {
   file copy -force [stage_file 10_eco] [stage_file 11_slew]
   puts "slew: nothing to change, [file tail [stage_file 10_eco]] kept as it was"
   report_stage 11_slew
@@ -225,6 +489,48 @@ foreach entry $ports {
   incr port_count
 }
 
+# Clock repeaters, on the tree's own rule
+set clock_count 0
+foreach entry $clocks {
+  lassign $entry net_name pins x y master
+  set net [$block findNet $net_name]
+  set rule [$net getNonDefaultRule]
+  set loads [lmap name $pins {sta::find_pin $name}]
+  insert_buffer -buffer_cell $master -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_midpoint_$clock_count -net_name clock_midpoint_net_$clock_count
+  set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  if {$new_net eq $net} {
+    error "slew: no repeater was put on $net_name"
+  }
+  $new_net setSigType CLOCK
+  if {$rule ne "NULL"} { $new_net setNonDefaultRule $rule }
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend changed_insts [$iterm getInst] }
+  }
+  incr clock_count
+}
+
+# Diodes beside tile inputs
+set diode_count 0
+foreach entry $diodes {
+  lassign $entry net_name pin
+  lassign [split $pin /] tile_name pin_name
+  set iterm [[$block findInst $tile_name] findITerm $pin_name]
+  set net [$block findNet $net_name]
+  if {[$iterm getNet] ne $net} {
+    error "slew: $pin is not on $net_name"
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_master] slew_tile_antenna_$diode_count]
+  [$diode findITerm A] connect $net
+  lassign [$iterm getAvgXY] found x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  lappend changed_insts $diode
+  incr diode_count
+}
+if {$diode_count} { global_connect }
+
 # Only the resized cells move in legalisation, and the neighbours that make
 # room for them.
 set locked {}
@@ -256,7 +562,7 @@ foreach inst $moved {
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "slew: [llength $changes] cells resized, $port_count ports buffered, [expr {[llength $moved] - [llength $changed_insts]}] moved, [dict size $nets] nets routed again"
+puts "slew: [llength $changes] cells resized, $port_count ports buffered, $clock_count clock repeaters, $diode_count tile input diodes, [expr {[llength $moved] - [llength $changed_insts]}] moved, [dict size $nets] nets routed again"
 global_route -end_incremental
 set drc_report [file join $build_dir reports 11_slew.drc.rpt]
 set_routing_layers -signal Metal2-$plan(top_layer,$level) -clock Metal2-$plan(top_layer,$level)
@@ -272,9 +578,19 @@ write_db [stage_file 11_slew]
 
 read_extracted_parasitics 11_slew
 set left [slew_misses]
+set clock_left [clock_misses]
 puts "slew: [llength $left] pin misses after the reroute"
+puts "slew: [llength $clock_left] clock pins over $clock_bar ns after the reroute"
+foreach miss $clock_left { puts "slew: clock pin [join $miss { }]" }
 puts [format "slew: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_stage 11_slew
 if {[llength $left]} {
   error "slew: [llength $left] pins stay over the bar after the reroute ([lindex $left 0])"
+}
+if {[llength $clock_left]} {
+  error "slew: [llength $clock_left] clock pins stay over $clock_bar ns after the reroute ([lindex $clock_left 0])"
+}
+set diodes_left [tile_inputs_without_diode]
+if {[llength $diodes_left]} {
+  error "slew: [llength $diodes_left] tile inputs without a diode after the reroute ([lindex $diodes_left 0])"
 }
