@@ -224,10 +224,11 @@ R6    medium    The status snapshot's enable mutant survives,   The better test 
 6 Release 1.1 findings
 ======================
 
-The finding of the following table was raised against release 1.1 after it
-was signed off. It is a fault in the RTL of the ring crossing, fixed there
-after the RTL freeze (specification, section 1.2). Each test fails on the
-RTL before the fix.
+The findings of the following table were raised after release 1.1 was
+signed off. S1 is a fault in the RTL of the ring crossing, fixed there after
+the RTL freeze (specification, section 1.2), and each of its tests fails on
+the RTL before the fix. S2 and S3 are faults of the flow that the project's
+own checks found on the layout of clean-8, fixed in the slew stage.
 
 ====  ========  ==============================================  ==============================================  ==================================================
 ID    Severity  Failing case                                    Fix                                             Covering test or run
@@ -242,4 +243,21 @@ S1    high      The status request rose one cycle after a       The status reque
                 the copy read the pre-reset counts.                                                             captures 0.15 to 0.42 us after the second
                                                                                                                 release; the old RTL read 49 unknown bits in all
                                                                                                                 twelve. Layout: clean-8
+S2    medium    The tree stage placed a repeater pair for a     The slew stage reads the slew at every load     own-checks-12 on clean-9: block 9,439 clock pins,
+                300 um path round the macros, and the router    pin of each clock tree on its extraction, and   worst 0.189 ns at the slow corner, none over 0.230
+                took 1.25 mm along the top of the die between   puts a ``sg13g2_buf_8`` at the middle of the    ns; the slew stage split both nets over 0.200 ns
+                them: ``clock_repeater_1443988/A`` read 0.297   routed path of each net with a pin over 0.200   (0.297 and 0.224 ns)
+                ns at the slow corner against the 0.230 ns      ns. The stage fails if a pin stays over after
+                clock-path limit (own-checks-11 on clean-8).    the reroute.
+                The slew stage did not see it, because the
+                timer's slew check does not apply the
+                constraints' clock-path limit.
+S3    medium    Hold repair at global route put                 The slew stage gives each tile input whose net  own-checks-12 on clean-9: strict antenna deck
+                ``sg13g2_dlygate4sd3_1`` cells between six of   has no diode a ``sg13g2_antennanp`` beside the  passed, 4 gates at 200.86 to 205.04 within 220 and
+                ``u_tile0``'s west inputs and the diodes        pin, and fails if one is left without.          none above; the slew stage placed six diodes
+                placed beside them. ``hold5209`` drove
+                ``west_code`` over 340 um of Metal4 and 288 um
+                of Metal5, and the strict antenna deck read
+                414 on the tile's input gate (antenna-strict-6
+                on clean-8).
 ====  ========  ==============================================  ==============================================  ==================================================

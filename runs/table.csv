@@ -171,3 +171,22 @@ clock-mid-trial-1,2026-12-26,ddm_top,trial,0.189,,0.004,,0,,"a sg13g2_buf_8 at t
 scan-shift-9,2026-12-26,both,sim,,,,,,,"scan_shift_sim.sh in clean-8: 17 passed, 0 failed; block chain 7 at 2,446 flops"
 scan-reset-gate-6,2026-12-26,both,sim,,,,,,,"scan_reset_sim.sh (2,500-cycle shift) on the final netlists of clean-8: 3 passed, 0 failed"
 release-tile-7,2026-12-26,ddm_tile,release,0.437,0.000,0.054,,0,409893,"signoff run --release on the tile as clean-8's second pass rebuilt it: SIGNOFF PASS (28 passed)"
+slew-trial-1,2026-12-26,ddm_top,trial,0.189,,0.004,,0,591852,"the new slew stage on a copy of clean-8's ECO database: 2 clock nets split (0.297 and 0.224 ns), 6 u_tile0 inputs given a diode, strict antenna deck PASS (18 markers within 220); its second session stopped after writing its database because the script was rewritten under it"
+slew-trial-2,2026-12-26,ddm_top,trial,0.189,,0.004,,0,591852,"two runs of the same second session from commit 962161d: no error, database byte-identical to clean-9's block slew stage"
+clean-9,2026-12-26,both,make,,,,,,,"make signoff of 825a077, moved to 962161d before any stage that it changes ran; every stage file to the ECO byte-identical to clean-8's; first invocation failed the block's sign-off (levels, lvs: tile GDS written again after its sign-off), second invocation on the same build rebuilt no stage: second invocation: SIGNOFF PASS at both levels, own checks 0 of 8 failed, simulations passed, make signoff: 0 steps failed"
+signoff-tile-16,2026-12-26,ddm_tile,signoff,0.437,0.000,0.054,,0,409893,"SIGNOFF PASS (27 passed) in clean-9's first invocation, on the tile GDS that the block's make later wrote again"
+release-tile-8,2026-12-26,ddm_tile,release,0.437,0.000,0.054,,0,409893,"signoff run --release on clean-9's first tile GDS: SIGNOFF PASS (28 passed)"
+signoff-top-13,2026-12-26,ddm_top,signoff,0.189,0.000,0.030,,0,591852,"clean-9 first invocation: SIGNOFF FAIL, levels and lvs (no tile run had judged the rewritten tile GDS), 27 passed; power 30.04 mW without the tiles; DRC 63 min with the tiles' layout"
+signoff-tile-17,2026-12-26,ddm_tile,signoff,0.437,0.000,0.054,,0,409893,"SIGNOFF PASS (27 passed) on the rewritten tile GDS of clean-9, between the two invocations"
+signoff-tile-18,2026-12-26,ddm_tile,signoff,0.437,0.000,0.054,,0,409893,"SIGNOFF PASS (27 passed) in clean-9's second invocation with --record"
+signoff-top-14,2026-12-26,ddm_top,signoff,0.189,0.000,0.030,,0,591852,"SIGNOFF PASS (29 passed) in clean-9's second invocation with --record: 92.63 mW, port skew 0.356 ns, clock-pin slew 99.1 ps typical, IR 0.16%"
+release-tile-9,2026-12-26,ddm_tile,release,0.437,0.000,0.054,,0,409893,"signoff run --release on clean-9's tile after signoff-tile-18: SIGNOFF PASS (28 passed)"
+handoff-6,2026-12-26,both,handoff,,,,,,,"make handoff on clean-9: 31 views read back, 0 failed; block insertion 3.029/1.881/1.262 ns, tile 1.517/0.953/0.639 ns, as clean-8"
+release-top-6,2026-12-27,ddm_top,release,0.189,0.000,0.030,,0,591852,"signoff run --release on clean-9's block after signoff-top-14 had recorded its figures: SIGNOFF PASS (30 passed)"
+antenna-strict-7,2026-12-27,ddm_top,own,,,,,,,"strict antenna deck in clean-9: PASS, 18 markers, 4 gates at 200.86 to 205.04 within 220, none above (clean-8: 2 gates at 414.46)"
+own-checks-fail-6,2026-12-27,both,own,,,,,,,"make own-checks-fail on clean-9: every bad input failed as intended (a first call through signoff.mk alone had no platform folder and stopped at its current density case)"
+power-final-3,2026-12-27,both,power,,,,,,,"flat_power.sh in clean-9: typical func 100.96 mW (sta), 114.74 mW with SRAMs from access counts (release 1.0: 138.56, -17.2%); slow 97.38, fast 140.06; shift 87.03 / 72.96 / 105.68; 99.96% of pins annotated"
+four-state-11,2026-12-27,top,sim,,,,,,,"four_state_sim.sh in clean-9: 13 passed, 0 failed"
+own-checks-12,2026-12-27,both,own,0.189,,0.030,,,,"own checks in clean-9's second invocation: 0 of 8 failed; clock slew tile 0.183 ns and block 0.189 ns, none over 0.230; strict antenna deck passed; insertion 3.427/1.421 ns; current density at most 38.4%"
+scan-shift-10,2026-12-27,both,sim,,,,,,,"scan_shift_sim.sh in clean-9: 17 passed, 0 failed; block chain 7 at 2,446 flops"
+scan-reset-gate-7,2026-12-27,both,sim,,,,,,,"scan_reset_sim.sh (2,500-cycle shift) on the final netlists of clean-9: 3 passed, 0 failed"

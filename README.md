@@ -10,41 +10,43 @@ each finished 288-cell map on a 32-bit AXI4-Stream port. Four hardened tiles
 specification, the interface, the integration notes and the design review
 are in doc/.
 
-![Routed block, clean-8](runs/ddm_top_routed.png)
+![Routed block, clean-9](runs/ddm_top_routed.png)
 
 ## Status
 
-The design at commit a4f7473 is not signed off. `make signoff` from a
-fresh clone with an empty build folder (run clean-8) gave SIGNOFF PASS for
-`ddm_tile` and for `ddm_top`, and `signoff run --release` passed at both
-levels after the figures were recorded. Two of the project's own checks
-fail on the block, and both stand in signoff/pending (own-checks-11). One
-clock pin, `clock_repeater_1443988/A`, reads 0.297 ns against the
-clock-path limit of 0.230 ns at the slow corner. The strict antenna deck
-finds two gates inside `u_tile0`, by its west edge, at a cumulative ratio
-of 414 against 200. Every other own check and simulation passed.
-`make handoff` built every view of both levels from clean-8's layouts and
-read all 31 back (handoff-5).
+The design at commit 962161d is signed off. Run clean-9 built both levels
+from an empty build folder with `make signoff`, and a second `make
+signoff` on that build, which rebuilt no stage, gave SIGNOFF PASS for
+`ddm_tile` and `ddm_top` and passed every own check and simulation
+(`make signoff: 0 steps failed`). `signoff run --release` passed at both levels after the
+figures were recorded, and `make handoff` built every view of both levels
+from clean-9's layouts and read all 31 back (handoff-6).
 
-clean-8 carries the fix of a fault found in release 1.1 (design review,
-S1). The status request of the ring crossing rose one cycle after a compute
-release, while its snapshot waited for compute-ready, so the first status
-read after a reset could give power-up or pre-reset counts. Commit 34d8800
-makes the request wait for compute-ready. The block's case `status_release`
-and twelve four-state power-ups in both reset orders fail on the RTL before
-it and pass on it. Commit a4f7473 lets the slew stage buffer an input port
-whose own net is over its bar, which clean-8's block needed for `test_mode`
-(run record clean-8, section 3).
+The first `make signoff` of clean-9 failed one step. The clone had been
+moved to commit 962161d before any stage that it changes ran, but the tile's
+slew stage had already been stamped with the older script. The block's make
+therefore ran that stage again (it changes nothing in the tile) and wrote
+the tile's GDS again after the tile's sign-off had judged it, so the block's
+sign-off failed `levels` and `lvs` on a tile GDS that no tile run had judged
+(run record clean-9, section 1). The two GDS files differ only in the date
+of their header.
 
-clean-8 started from an empty build on commit 34d8800, moved to 7165123
-(tests only) before any sign-off step, stopped at the block's slew stage,
-and was resumed on a4f7473, whose stamps reran only the slew stages and
-what follows them. The commits after a4f7473 add records and documents
-only. The tile came out with clean-7's figures in every report. Every
-figure below comes from clean-8 unless its row names another run.
+clean-9 carries two changes of the slew stage since clean-8 (design review,
+S2 and S3). A clock net whose load pin reads over 0.200 ns gets a
+`sg13g2_buf_8` at the middle of its routed path, and a tile input that hold
+repair cut off from its diode gets one of its own. In the block that split
+two clock nets routed over 1.1 mm along the top of the die and gave six of
+`u_tile0`'s west inputs a diode. Every stage file up to the ECO of both
+levels is byte-identical to clean-8's, whose first pass is thereby rebuilt
+from empty. clean-9 also carries the fix of fault S1 found in release 1.1:
+the status request of the ring crossing waits for compute-ready (commit
+34d8800), and the block's case `status_release` and twelve four-state
+power-ups in both reset orders fail on the RTL before it and pass on it.
+The commits after 962161d add records and documents only. Every figure
+below comes from clean-9 unless its row names another run.
 
-Release 1.1 (commit c41c2cd, layouts of clean-7) stays the last declared
-release and carries fault S1. Release 1.0 is commit d617ed6 (run
+No release has been declared from clean-9. Release 1.1 (commit c41c2cd,
+layouts of clean-7) stays the last declared release and carries fault S1. Release 1.0 is commit d617ed6 (run
 clean-6). Each stays buildable from its commit, with its own README and
 figures. Release 1.1 differed from release 1.0 in the tile's drain (W1,
 specification, section 8), the SRAM clock branch, the ECO's bar on weak
@@ -53,39 +55,39 @@ power measurement.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 18,607 cells; 17,465 in release 1.0) | tile-place-3, tile-place-5, clean-8 |
-| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-12 |
-| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-12 |
+| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 18,607 cells; 17,465 in release 1.0) | tile-place-3, tile-place-5, clean-9 |
+| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-14 |
+| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-14 |
 | Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | v3-top-3 |
 | Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | v2-tile-final |
-| Status read after a reset | 0 in every field once the handshake has run (specification, section 4.2) | 0 in 5 of 5 captures 0.17 to 0.31 us after a compute release, and in 12 of 12 power-ups | signoff-top-12, four-state-10 |
-| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-15 |
-| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks) | signoff-top-12 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-7, release-top-5 |
-| Setup and hold, tile | slack not negative | setup +0.437 ns, hold +0.054 ns (as release 1.1) | signoff-tile-15 |
-| Setup and hold, block | slack not negative | setup +0.189 ns, hold +0.030 ns (1.1: +0.272, +0.052) | signoff-top-12 |
-| Flat setup and hold across the hierarchy | slack not negative | setup +0.189 ns slow, hold +0.030 ns fast in `func` (1.1: +0.272, +0.052) | own-checks-11 |
-| Port skew, tile and block | 0.3 ns and 0.5 ns | 0.240 ns and 0.356 ns slow (1.1: 0.240 and 0.323) | signoff-tile-15, signoff-top-12 |
-| Clock-pin slew at typical, tile and block | 150 ps | 119.2 ps and 99.1 ps | signoff-tile-15, signoff-top-12 |
-| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | missed: tile 0.183 ns; block 0.297 ns slow and 0.232 ns typical at `clock_repeater_1443988/A`, 1 of 9,435 pins over (1.1: 0.194 ns, none over) | own-checks-11 |
-| Tile clock pins against their targets | within 0.10 ns | +0.006 to +0.072 ns slow, -0.011 to +0.029 ns fast | own-checks-11 |
-| Utilization, tile and block | 52% (band 50 to 54%) | 53.8% and 53.8% | own-checks-11 |
-| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-15, signoff-top-12 |
-| Channels between tiles | 25 um or less | 20.16 um | own-checks-11 |
-| Clock insertion at the sample ports | 5.1 ns or less | 3.427 ns slow, 1.421 ns fast (1.1: 3.643 and 1.503) | own-checks-11 |
-| Static IR drop, tile and block | 2.0% and 1.0% | 0.03% and 0.16% | signoff-tile-15, signoff-top-12 |
-| Current density, tile and block | each layer and cut within its limit | every layer and cut within its limit, at most 38.4% of it (block Metal1, VSS; 1.1: 26.3%) | own-checks-11 |
-| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-8, run record top-route-8 |
-| Power, tile, sign-off (tile's own run) | reported | 15.65 mW (1.0: 20.93 mW) | signoff-tile-15, signoff-tile-12 |
-| Power, block with four tiles, sign-off | reported | 92.61 mW (1.1: 90.68 mW; 1.0: 113.46 mW; tiles counted at the tile's own run) | signoff-top-12, signoff-top-11, signoff-top-9 |
-| Power, block flat, sustained workload, `func` | 124.7 mW or less at typical (release 1.1) | typical 114.7 mW, slow 97.4 mW, fast 140.0 mW (1.1: 112.8, 95.7, 137.8; 1.0: 138.6, 117.0, 169.2; SRAMs from access counts), 17.2% below release 1.0 at typical | power-final-2, power-final-1, power-baseline-1 |
-| Power, block flat, `shift` at 25 MHz | reported | typical 87.0 mW, slow 73.0 mW, fast 105.7 mW (1.1: 86.6, 72.6, 105.2; 1.0: 85.5, 71.6, 104.0) | power-final-2, power-baseline-1 |
-| Coverage, lines and branches | 90% | top 100% and 100%, tile 100% and 99.1% | signoff-top-12, signoff-tile-15 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 29 and 19 | signoff-top-12, signoff-tile-15 |
-| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists, after a shift of 2,500 cycles | scan-reset-1, scan-reset-gate-6 |
-| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed (block chain 7 at 2,446 flops, within the 2,500-cycle shift) | scan-shift-9 |
-| Four-state start from reset | no unknown control output | 13 passed, 0 failed: the control outputs (6 checks in one run) and 12 power-ups reading the status part | four-state-10 |
-| Antenna ratios at the tile and SRAM edges (strict deck) | none over 220 (sign-off's notes for this deck) | missed: 2 gates inside `u_tile0` at 414.46 (Metal4 377.34), and 4 at 200.86 to 205.04 within 220 (1.1: 0 markers) | antenna-strict-6 |
+| Status read after a reset | 0 in every field once the handshake has run (specification, section 4.2) | 0 in 5 of 5 captures 0.17 to 0.31 us after a compute release, and in 12 of 12 power-ups | signoff-top-14, four-state-11 |
+| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-18 |
+| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks; the first invocation of clean-9 failed `levels` and `lvs`, see Status) | signoff-top-14, signoff-top-13 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-9, release-top-6 |
+| Setup and hold, tile | slack not negative | setup +0.437 ns, hold +0.054 ns (as release 1.1) | signoff-tile-18 |
+| Setup and hold, block | slack not negative | setup +0.189 ns, hold +0.030 ns (1.1: +0.272, +0.052) | signoff-top-14 |
+| Flat setup and hold across the hierarchy | slack not negative | setup +0.189 ns slow, hold +0.030 ns fast in `func` (1.1: +0.272, +0.052) | own-checks-12 |
+| Port skew, tile and block | 0.3 ns and 0.5 ns | 0.240 ns and 0.356 ns slow (1.1: 0.240 and 0.323) | signoff-tile-18, signoff-top-14 |
+| Clock-pin slew at typical, tile and block | 150 ps | 119.2 ps and 99.1 ps | signoff-tile-18, signoff-top-14 |
+| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | tile 0.183 ns and block 0.189 ns at the slow corner, none of 27,004 and 9,439 pins over (clean-8: 0.297 ns at one block pin; 1.1: 0.194 ns) | own-checks-12 |
+| Tile clock pins against their targets | within 0.10 ns | +0.006 to +0.072 ns slow, -0.011 to +0.029 ns fast | own-checks-12 |
+| Utilization, tile and block | 52% (band 50 to 54%) | 53.8% and 53.8% | own-checks-12 |
+| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-18, signoff-top-14 |
+| Channels between tiles | 25 um or less | 20.16 um | own-checks-12 |
+| Clock insertion at the sample ports | 5.1 ns or less | 3.427 ns slow, 1.421 ns fast (1.1: 3.643 and 1.503) | own-checks-12 |
+| Static IR drop, tile and block | 2.0% and 1.0% | 0.03% and 0.16% | signoff-tile-18, signoff-top-14 |
+| Current density, tile and block | each layer and cut within its limit | every layer and cut within its limit, at most 38.4% of it (block Metal1, VSS; 1.1: 26.3%) | own-checks-12 |
+| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-9, run record top-route-8 |
+| Power, tile, sign-off (tile's own run) | reported | 15.65 mW (1.0: 20.93 mW) | signoff-tile-18, signoff-tile-12 |
+| Power, block with four tiles, sign-off | reported | 92.63 mW (clean-8: 92.61 mW; 1.1: 90.68 mW; 1.0: 113.46 mW; tiles counted at the tile's own run) | signoff-top-14, signoff-top-11, signoff-top-9 |
+| Power, block flat, sustained workload, `func` | 124.7 mW or less at typical (release 1.1) | typical 114.7 mW, slow 97.4 mW, fast 140.1 mW (clean-8: 114.7, 97.4, 140.0; 1.1: 112.8, 95.7, 137.8; 1.0: 138.6, 117.0, 169.2; SRAMs from access counts), 17.2% below release 1.0 at typical | power-final-3, power-final-2, power-final-1, power-baseline-1 |
+| Power, block flat, `shift` at 25 MHz | reported | typical 87.0 mW, slow 73.0 mW, fast 105.7 mW (1.1: 86.6, 72.6, 105.2; 1.0: 85.5, 71.6, 104.0) | power-final-3, power-baseline-1 |
+| Coverage, lines and branches | 90% | top 100% and 100%, tile 100% and 99.1% | signoff-top-14, signoff-tile-18 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 29 and 19 | signoff-top-14, signoff-tile-18 |
+| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists, after a shift of 2,500 cycles | scan-reset-1, scan-reset-gate-7 |
+| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed (block chain 7 at 2,446 flops, within the 2,500-cycle shift) | scan-shift-10 |
+| Four-state start from reset | no unknown control output | 13 passed, 0 failed: the control outputs (6 checks in one run) and 12 power-ups reading the status part | four-state-11 |
+| Antenna ratios at the tile and SRAM edges (strict deck) | none over 220 (sign-off's notes for this deck) | none over 220: 4 gates at 200.86 to 205.04 within 220, 18 markers (clean-8: 2 gates at 414.46 by `u_tile0`; 1.1: 0 markers) | antenna-strict-7 |
 
 Closed: the specification, the bit-exact model, the RTL of both levels
 (frozen; the ring crossing gained an assertion on the status snapshot's
@@ -93,25 +95,17 @@ hold and, after release 1.1, the status request's wait for compute-ready,
 and W1 changed the tile's drain), both testbenches with coverage and
 mutants, which CI runs, the stopped-stream bench, the constraints by mode and
 level with a clock-path transition limit, sign-off and the release bars of
-both levels from one `make signoff`, the block grid on Metal5, TopMetal1
-and TopMetal2, the tile's clock-path slew, the port skew of both
+both levels from `make signoff`, the block grid on Metal5, TopMetal1
+and TopMetal2, the clock-path slew of both levels, the strict antenna deck
+on the block's GDS, the port skew of both
 levels, flat timing across the hierarchy, the tile clock branch balance,
 antennas in sign-off, the flat power measurement, stages rebuilt by content
 stamps, the hand-off views with their read-back check (`make handoff`), the
 integration notes (doc/integration.rst), release 1.1's power target, and
-fault S1 of the design review.
+faults S1, S2 and S3 of the design review.
 
-Open: two own checks of the block, listed in signoff/pending. The first is
-the clock-path slew at one pin. The tree stage placed two repeaters for a
-300 um path round the macros, the router took 1.2 mm along the top of the
-die between them, and the slew stage does not see clock pins, because the
-timer's slew check does not apply the constraints' clock-path limit. A
-trial on a copy of clean-8's build put a `sg13g2_buf_8` at the routed net's
-midpoint, which brought both pins to 0.14 ns or less (run record clean-8,
-section 6); it is not part of the flow. The second is the strict antenna
-deck's two gates by `u_tile0`'s west edge, whose net was not read (run
-record clean-8, section 5). W2 (clock buffers sized to their loads) and W4
-(a clock gate on the block's SRAM read registers) were not built
+Open: signoff/pending is empty. W2 (clock buffers sized to their loads)
+and W4 (a clock gate on the block's SRAM read registers) were not built
 (specification, section 8.3).
 
 Weaknesses seen in the runs:
@@ -127,13 +121,19 @@ Weaknesses seen in the runs:
   before (integration notes, section 4.2).
 - `test_mode` gets no port buffer at placement, because buffer_ports skips
   an input under case analysis. The slew stage adds one only when the net
-  is over its bar, as in clean-8. Buffering such inputs at placement would
-  change every later stage of the block and was not done.
-- clean-8 was resumed on its own build after the slew stage changed, so
-  its stages before the slew stage come from the first pass on 34d8800,
-  whose stage inputs differ from a4f7473's only in the slew stage. No
-  second build of a4f7473 from an empty folder was made. The tile's figures
-  equal clean-7's in every report that both runs wrote.
+  is over its bar, as in clean-8 and clean-9. Buffering such inputs at
+  placement would change every later stage of the block and was not done.
+- The slew stage mends three kinds of fault after routing that earlier
+  stages leave: port nets and drivers over the slew bar, clock nets over
+  0.200 ns and tile inputs that hold repair cut off from their diode. The
+  clock tree and the global route stage do not prevent them. Its clock bar
+  leaves 30 ps for sign-off's extraction, a margin not derived.
+- `make` writes a stage's stamp when it visits the stage. A clone moved to
+  a new commit while `make signoff` runs can therefore run a stage twice
+  and rewrite a file that a sign-off has judged, as in clean-9's first
+  invocation (run record clean-9, section 1).
+- The slew stage's list of changes goes to the report file that its stage
+  summary then overwrites. The stage log keeps the counts only.
 - The block's case `status_release` runs as an extra bench of sign-off,
   since the design's bench has its twelve runs, so it counts for coverage
   and mutants but not for the bench check at a release. It does not catch
@@ -143,7 +143,7 @@ Weaknesses seen in the runs:
   later, capture 0.15 us after it) samples the capture in the cycle in
   which the status copy first loads. It fails on the RTL before the fix only
   because that RTL ran its handshake a cycle earlier.
-- The block's ECO estimates new nets as short. In clean-8 its first reroute
+- The block's ECO estimates new nets as short. In clean-8 and clean-9 its first reroute
   met setup (+0.189 ns), where clean-7's missed by 0.016 ns and needed a
   second round.
 - The slew stage's bar in the block, 1.75 ns at the slow corner, is 70% of
@@ -158,7 +158,7 @@ Weaknesses seen in the runs:
   with W1 (run record verif-mutants-3). The locked benches wait for the
   next release that changes them.
 - The failing cases of the own checks are not part of `make signoff`, and
-  were run after it on the same build (own-checks-fail-5).
+  were run beside it on the same build (own-checks-fail-6).
 - Stamps do not hash ORFS's own scripts or the tool binaries.
 - The flow's scan chain report of the tile gives 474 to 475 flops a chain,
   while the scan shift simulation of the final netlist counts 474 to 500.
