@@ -44,11 +44,44 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# One buffer beside each clock port, as the only load of the port's net. The
+# constraints drive each clock port with a sg13g2_buf_2, which can't drive the
+# wire to the tree's roots within the clock-path limit of 0.23 ns: without the
+# buffer the slow corner read 0.35 ns at the block (clock-slew-1), over roots
+# and branches up to 710 um from the port, and 0.351 ns at the tile's root
+# buffer clkbuf_0_clk (clean-9's tile, signed off alone).
+proc buffer_clock_port {port_name cell} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  set net [$port getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]] + 5.0), [ord::dbu_to_microns [$core xMax]] - 5.0)}]
+  set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]] + 5.0), [ord::dbu_to_microns [$core yMax]] - 5.0)}]
+  insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
+    -location [list $x $y] -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port
+  foreach load $loads {
+    [[sta::sta_to_db_pin [get_pins $load]] getNet] setSigType CLOCK
+  }
+}
+set clock_ports(ddm_tile) {clk}
+set clock_ports(ddm_top)  {clk ring_clk}
+
 if {$level eq "ddm_top"} {
   build_sram_branch
   build_tile_branch
-  buffer_clock_port clk      $plan(cts_root_buffer)
-  buffer_clock_port ring_clk $plan(cts_root_buffer)
+}
+foreach port $clock_ports($level) {
+  buffer_clock_port $port $plan(cts_root_buffer)
+}
+if {$level eq "ddm_top"} {
   tune_sram_branch [file join $build_dir reports 7_cts.sram_clock.rpt]
   tune_tile_branch [file join $build_dir reports 7_cts.tile_clock.rpt]
 }

@@ -124,9 +124,10 @@ proc port_of {pin_name} {
 set clock_bar 0.200
 set clock_repeater sg13g2_buf_8
 
-# Load pins of every clock tree over the bar, as "pin slew" pairs. A net
-# driven from a clock port has the slew that the constraints give the port,
-# which the level above sets in the flat design, and is left out.
+# Load pins of every clock tree over the bar, as "pin slew" pairs. Pins on a
+# net driven from a clock port count too: the tree stage gives each clock port
+# a buffer beside it, so such a miss has no repeater to take and stops the
+# stage.
 proc clock_misses {} {
   global clock_bar
   set pins [dict create]
@@ -140,15 +141,6 @@ proc clock_misses {} {
   dict for {name pin} $pins {
     set slew [get_property $pin slew_max]
     if {$slew <= $clock_bar} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driven 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driven 1 }
-    }
-    if {!$driven && [llength [$net getBTerms]]} {
-      puts "slew: clock pin $name [format %.3f $slew] ns behind a port, left to the level above"
-      continue
-    }
     lappend misses [list $name $slew]
   }
   return $misses

@@ -345,27 +345,6 @@ proc build_sram_branch {} {
   }
 }
 
-# One buffer beside a clock port, as the only load of the port's net. The
-# constraints drive each clock port with a sg13g2_buf_2, which gave 0.35 ns of
-# slew at the slow corner over the roots of the tree and the branches, up to
-# 710 um away (clock-slew-1).
-proc buffer_clock_port {port_name cell} {
-  set port [[ord::get_db_block] findBTerm $port_name]
-  set net [$port getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [iterm_name $iterm] : [continue]}}]
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]] + 5.0), [ord::dbu_to_microns [$core xMax]] - 5.0)}]
-  set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]] + 5.0), [ord::dbu_to_microns [$core yMax]] - 5.0)}]
-  insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
-    -location [list $x $y] -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port
-  foreach load $loads {
-    [[sta::sta_to_db_pin [get_pins $load]] getNet] setSigType CLOCK
-  }
-}
-
 # Delay cells ahead of the root until the branch leads the registers by
 # about sram_clock_lead at the slow corner. The fast corner then leads by
 # less, which the SRAM inputs' hold allows (0.53 ns of slack at 0.59 ns of
