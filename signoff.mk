@@ -127,6 +127,13 @@ own-checks-fail:
 	  --macro-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef,no supply pins)
 	$(call expect_failure,clock_slew_limit,CLOCK_SLEW_SDC_DIR=$(CASES)/own_checks_clock_slew FLAT_OUT=$(OWN_FAIL)/clock_slew_limit \
 	  $(OWN_STA) scripts/clock_slew.tcl,^FAIL slew/tile/func/slow)
+	grep -q "^FAIL slew/ddm_tile-alone/func/slow" $(OWN_FAIL)/clock_slew_limit.log
+	mkdir -p $(OWN_FAIL)/tile_spef_half_nets
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  awk '/^\*D_NET /{skip = (++nets % 2 == 0)} !skip' $(TILE_SPEF_DIR)/$$corner.spef > $(OWN_FAIL)/tile_spef_half_nets/$$corner.spef; \
+	done
+	$(call expect_failure,clock_slew_alone_half_nets,CLOCK_SLEW_ALONE=1 TILE_SPEF_DIR=$(OWN_FAIL)/tile_spef_half_nets \
+	  FLAT_OUT=$(OWN_FAIL)/clock_slew_alone_half_nets $(OWN_STA) scripts/clock_slew.tcl,^FAIL slew/ddm_tile-alone/func/slow .* loaded drivers without parasitics)
 	$(call expect_failure,clock_slew_no_limit,CLOCK_SLEW_SDC_DIR=$(CASES)/own_checks_clock_slew/block_missing \
 	  $(OWN_STA) scripts/clock_slew.tcl,no set_max_transition -clock_path .* for ddm_top)
 	$(PYTHON_EXE) $(CASES)/antenna_strict/make_bad_gds.py $(OWN_FAIL)/antenna_strict > $(OWN_FAIL)/antenna_strict_cases.log

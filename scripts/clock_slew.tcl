@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Reads the flat design as scripts/flat_timing.tcl does, with the same
 # environment, and starts one sta session for each mode and corner. The
-# typical corner is timed as well, on the typical SPEF of sign-off.
+# typical corner is timed as well, on the typical SPEF of sign-off. A second
+# set of sessions judges the tile alone, under its own constraints.
 
 set ::flat_library 1
 source [file join [file dirname [info script]] flat_timing.tcl]
@@ -75,7 +76,14 @@ if {[setting FLAT_MODE] eq ""} {
     lassign [split $name ,] level clock
     puts "NOTE slew limit $level_prefix($level) $clock [format %.3f $limit($name)] ns"
   }
-  exit [run_sessions [file normalize [info script]] clock_slew]
+  # CLOCK_SLEW_ALONE=1 judges the tile alone and leaves out the flat design
+  set flat_status 0
+  if {![setting CLOCK_SLEW_ALONE 0]} {
+    set flat_status [run_sessions [file normalize [info script]] clock_slew]
+  }
+  set ::env(CLOCK_SLEW_ALONE) 1
+  set alone_status [run_sessions [file normalize [info script]] clock_slew alone.]
+  exit [expr {$flat_status || $alone_status}]
 }
 
 # ----------------------------------------------------------------------------
@@ -112,8 +120,134 @@ proc driver_of {pin} {
   return ""
 }
 
+# Pins of each clock's tree, as a dict of name to {pin clocks}
+proc tree_pins {} {
+  set tree [dict create]
+  foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {$sources eq ""} { error "clock [get_name $clock] has no source" }
+    foreach pin [get_fanout -from $sources -flat] {
+      set name [get_full_name $pin]
+      set clocks [expr {[dict exists $tree $name] ? [lindex [dict get $tree $name] 1] : {}}]
+      dict set tree $name [list $pin [concat $clocks [list [get_name $clock]]]]
+    }
+  }
+  return $tree
+}
+
+# Slew of a pin, or "" where the timer gives none
+proc pin_slew {pin} {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e6} { return "" }
+  return $slew
+}
+
+# One line for a pin over its limit, with its driver and that driver's load
+# count
+proc over_line {level name pin slew bound} {
+  set driver $pin
+  if {![get_property $pin is_port] && [get_property $pin direction] ne "output"} {
+    set driver [driver_of $pin]
+  }
+  set source "no driver found"
+  if {$driver ne ""} {
+    set source [format "driver %s (%s), %d loads" [get_full_name $driver] [pin_kind $driver] [load_count $driver]]
+  }
+  return [format "over %-5s %-50s %-36s %.3f ns > %.3f ns, %s" $level $name [pin_kind $pin] $slew $bound $source]
+}
+
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+
+# ----------------------------------------------------------------------------
+# The tile alone
+# ----------------------------------------------------------------------------
+# The tile is handed off as a block of its own, so its tree is also judged as
+# the tile's sign-off sees it: its final netlist and sign-off SPEF under its
+# own constraints, whose driving cell on the clock port sets the slew there.
+# Loaded drivers without parasitics fail, since they would read slews without
+# wires.
+if {[setting CLOCK_SLEW_ALONE 0]} {
+  run_session {
+    set item "slew/ddm_tile-alone/$mode/$corner"
+    set platform_dir [file join [need_file [setting FLOW_HOME] FLOW_HOME] platforms ihp-sg13g2]
+    read_liberty [need_file [file join $platform_dir lib sg13g2_stdcell_$stdcell_corner($corner).lib] "cell Liberty"]
+    read_verilog [need_file [setting TILE_NETLIST] "tile netlist (TILE_NETLIST)"]
+    link_design ddm_tile
+    read_spef [need_file [file join [setting TILE_SPEF_DIR] $stdcell_corner($corner).spef] "tile SPEF"]
+    set ::clock_tree_built 1
+    read_sdc [need_file [file join $project_dir constraints ddm_tile_$mode.sdc] "tile SDC"]
+    set_propagated_clock [all_clocks]
+    sta::find_timing_cmd 1
+
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+      error "no parasitic annotation report"
+    }
+    set loaded 0
+    foreach line [lrange [split $annotation "\n"] 1 $unannotated] {
+      set pin [get_pins -quiet [string trim $line]]
+      if {$pin ne "" && [load_count $pin]} { incr loaded }
+    }
+    if {$partial || $loaded} {
+      puts "FAIL $item $loaded loaded drivers without parasitics, $partial with part of them"
+    }
+
+    set count 0
+    set over {}
+    set worst 0.0
+    set worst_pin ""
+    set unread {}
+    dict for {name entry} [tree_pins] {
+      lassign $entry pin clocks
+      set bound [tcl::mathfunc::min {*}[lmap clock $clocks {
+        if {![info exists limit(tile,$clock)]} { error "no clock-path limit for $clock in ddm_tile, which reaches $name" }
+        set limit(tile,$clock)
+      }]]
+      set slew [pin_slew $pin]
+      if {$slew eq ""} {
+        lappend unread $name
+        continue
+      }
+      incr count
+      if {$slew > $bound} { lappend over [list $name $pin $slew $bound] }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 2 $over] {
+      puts [over_line tile {*}$entry]
+    }
+    # The clock ports and their loads, whose slew the port's driving cell sets
+    foreach clock [all_clocks] {
+      foreach port [get_property $clock sources] {
+        set loads [lsearch -all -inline -not -exact [get_fanout -from $port -flat -pin_levels 1] $port]
+        puts [format "NOTE %s port %s %.3f ns, loads %s" $item [get_full_name $port] [pin_slew $port] \
+          [join [lmap load $loads {format "%s %.3f ns" [get_full_name $load] [pin_slew $load]}] {, }]]
+      }
+    }
+    if {[llength $unread]} {
+      puts "FAIL $item [llength $unread] clock tree pins without a slew, first [lindex $unread 0]"
+    }
+    set bounds [lsort -unique -real [lmap name [array names limit tile,*] {set limit($name)}]]
+    set text [format "%d pins, worst %.3f ns at %s, %d over %s ns" $count $worst $worst_pin \
+      [llength $over] [join [lmap bound $bounds {format %.3f $bound}] /]]
+    if {$count == 0} {
+      puts "FAIL $item no clock tree pin read"
+    } else {
+      puts "[expr {[llength $over] ? "FAIL" : "PASS"}] $item $text"
+    }
+  }
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Tiles and block, flat
+# ----------------------------------------------------------------------------
 run_session {
   load_flat $mode $corner
   sta::find_timing_cmd 1
@@ -129,13 +263,9 @@ run_session {
   # Pins of each tree
   set tree_clocks [dict create]
   set tree_pin [dict create]
-  foreach clock [all_clocks] {
-    set sources [get_property $clock sources]
-    if {$sources eq ""} { error "clock [get_name $clock] has no source" }
-    foreach pin [get_fanout -from $sources -flat] {
-      dict lappend tree_clocks [get_full_name $pin] [get_name $clock]
-      dict set tree_pin [get_full_name $pin] $pin
-    }
+  dict for {name entry} [tree_pins] {
+    dict set tree_pin $name [lindex $entry 0]
+    dict set tree_clocks $name [lindex $entry 1]
   }
 
   # Slews
@@ -159,9 +289,9 @@ run_session {
       }
       if {$bound eq "" || $limit($level,$clock) < $bound} { set bound $limit($level,$clock) }
     }
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e6} {
-      lappend unread "$name ($slew)"
+    set slew [pin_slew $pin]
+    if {$slew eq ""} {
+      lappend unread "$name ([get_property $pin slew_max])"
       continue
     }
     incr count($level)
@@ -231,16 +361,7 @@ run_session {
         break
       }
       lassign $entry name slew bound
-      set pin [dict get $tree_pin $name]
-      set driver $pin
-      if {![get_property $pin is_port] && [get_property $pin direction] ne "output"} {
-        set driver [driver_of $pin]
-      }
-      set source "no driver found"
-      if {$driver ne ""} {
-        set source [format "driver %s (%s), %d loads" [get_full_name $driver] [pin_kind $driver] [load_count $driver]]
-      }
-      puts [format "over %-5s %-50s %-36s %.3f ns > %.3f ns, %s" $level $name [pin_kind $pin] $slew $bound $source]
+      puts [over_line $level $name [dict get $tree_pin $name] $slew $bound]
     }
   }
 

@@ -89,8 +89,9 @@ proc load_flat {mode corner} {
 # Sessions
 # ----------------------------------------------------------------------------
 # Each session prints PASS and FAIL lines. A session that dies, or reports
-# nothing, counts as a failure.
-proc run_sessions {script name} {
+# nothing, counts as a failure. A prefix names a second set of sessions in
+# the same folder.
+proc run_sessions {script name {prefix ""}} {
   global flat_modes flat_corners
   set out_dir [setting FLAT_OUT [file join [setting BUILD build] own-checks $name]]
   file mkdir $out_dir
@@ -98,7 +99,7 @@ proc run_sessions {script name} {
   set failed 0
   foreach mode $flat_modes {
     foreach corner $flat_corners {
-      set log [file join $out_dir $mode.$corner.log]
+      set log [file join $out_dir $prefix$mode.$corner.log]
       set ::env(FLAT_MODE) $mode
       set ::env(FLAT_CORNER) $corner
       set status [catch {exec sta -no_init -no_splash -exit $script >& $log} message]
@@ -115,7 +116,7 @@ proc run_sessions {script name} {
         }
       }
       if {($status && !$session_failed) || $items == 0} {
-        puts "FAIL $name/$mode/$corner session ended without results, see $log"
+        puts "FAIL $name/$prefix$mode/$corner session ended without results, see $log"
         incr failed
       }
     }
