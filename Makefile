@@ -101,6 +101,7 @@ TOP_FLOORPLAN_INPUTS := $(TILE)/ddm_tile.lef $(TILE)/ddm_tile_slow.lib $(TILE)/d
 TOP_CTS_INPUTS       := flow/ddm_top/sram_clock.tcl flow/ddm_top/tile_clock.tcl \
                         $(TILE)/ddm_tile_slow.insertion $(TILE)/ddm_tile_fast.insertion
 TOP_GRT_INPUTS       := flow/ddm_top/tile_antennas.tcl
+TOP_SLEW_INPUTS      := flow/ddm_top/tile_clock.tcl $(TILE)/ddm_tile_slow.insertion $(TILE)/ddm_tile_fast.insertion
 TOP_GDS_LEFS         := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(TILE)/ddm_tile.lef
 TOP_GDS_FILES        := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(TILE)/6_final.gds
 
@@ -267,6 +268,7 @@ $(TOP)/2_floorplan.odb.stamp: $(TOP_FLOORPLAN_INPUTS)
 $(TOP)/2_floorplan.odb: | $(TILE)/ddm_tile_typ.lib
 $(TOP)/7_cts.odb.stamp: $(TOP_CTS_INPUTS)
 $(TOP)/8_grt.odb.stamp: $(TOP_GRT_INPUTS)
+$(TOP)/11_slew.odb.stamp: $(TOP_SLEW_INPUTS)
 
 # ----------------------------------------------------------------------------
 # Tile views

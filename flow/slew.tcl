@@ -12,8 +12,9 @@
 # This stage reads the extracted wires, gives the driver of each pin over
 # the bar the next stronger cell of its own kind until no pin is over, then
 # legalizes the changed cells and routes again only the nets of the cells
-# that changed or moved. Clock nets over the clock-path bar and tile inputs
-# without a diode are mended in the same pass. Extraction drops the
+# that changed or moved. Clock nets over the clock-path bar, tile inputs
+# without a diode and tile clock pins off their balance targets are mended in
+# the same pass. Extraction drops the
 # router's patches from the database in memory, so the misses are found in
 # one session (SLEW_STEP=find) and the cells are changed in a second one, on
 # the database as the ECO wrote it (SLEW_STEP=apply).
@@ -315,6 +316,67 @@ proc tile_inputs_without_diode {} {
 }
 
 
+# ----------------------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------------------
+# The tree stage balances the tiles' clock pins on its placement estimates,
+# and routed a pin can land further from its target than the tile clock check
+# allows (clean-10: u_tile2 +0.115 and u_tile3 +0.139 ns at the slow corner,
+# against 0.10 ns). A pin more than tile_offset_bar off at the slow corner
+# gets a delay cell of its chain swapped for the next faster or slower one of
+# the tree stage's list, while that brings the pin nearer its target.
+set tile_offset_bar 0.05
+if {$level eq "ddm_top"} {
+  source [file join $project_dir flow ddm_top tile_clock.tcl]
+}
+
+# Offsets (ns) of the tiles' clock pins from their targets at a corner, by
+# tile
+proc tile_offsets {corner} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set target [expr {1e9 * [dict get $means $corner] - [tile_insertion $corner]}]
+  set offsets [dict create]
+  foreach iterm [tile_clock_iterms] {
+    set tile [[$iterm getInst] getName]
+    set arrival [pin_clock_arrival "$tile/[[$iterm getMTerm] getName]"]
+    dict set offsets $tile [expr {[dict get $arrival $corner] - $target}]
+  }
+  return $offsets
+}
+
+# Delay cell swaps, as a dict of instance to master, made in this session
+proc tile_delay_swaps {} {
+  global tile_offset_bar tile_delay_cells block
+  set order [dict keys $tile_delay_cells]
+  set swaps [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set swapped 0
+    dict for {tile offset} [tile_offsets slow] {
+      if {abs($offset) <= $tile_offset_bar} continue
+      set names {}
+      foreach inst [$block getInsts] {
+        if {[string match clk_${tile}_delay* [$inst getName]]} { lappend names [$inst getName] }
+      }
+      foreach name [lsort -dictionary $names] {
+        set master [[[$block findInst $name] getMaster] getName]
+        set index [lsearch -exact $order $master]
+        set next [expr {$offset > 0 ? $index + 1 : $index - 1}]
+        if {$index < 0 || $next < 0 || $next >= [llength $order]} continue
+        replace_cell $name [lindex $order $next]
+        set new [dict get [tile_offsets slow] $tile]
+        if {abs($new) < abs($offset)} {
+          dict set swaps $name [lindex $order $next]
+          incr swapped
+          break
+        }
+        replace_cell $name $master
+      }
+    }
+    if {!$swapped} break
+  }
+  return $swaps
+}
+
 # buffer_ports, so their wire is driven from the port alone. At clean-8's
 # block test_mode ran 2.9 mm from the west edge to both reset synchronizers
 # with 16 antenna diodes, 0.49 pF, and read 1.80 ns at the slow corner.
@@ -384,6 +446,13 @@ if {$::env(SLEW_STEP) eq "find"} {
     }
   }
   set diodes [tile_inputs_without_diode]
+  set tile_before {}
+  set tile_after {}
+  if {$level eq "ddm_top"} {
+    set tile_before [tile_offsets slow]
+    dict for {name master} [tile_delay_swaps] { dict set changes $name $master }
+    set tile_after [tile_offsets slow]
+  }
 
   set handle [open $report_file w]
   set bar [expr {$slew_bar eq "" ? "their Liberty limits" : "$slew_bar ns or their own limit"}]
@@ -401,6 +470,9 @@ if {$::env(SLEW_STEP) eq "find"} {
   }
   foreach entry $clock_left { puts $handle "clock left $entry" }
   foreach entry $diodes { puts $handle "diode for [lindex $entry 1] on [lindex $entry 0]" }
+  dict for {tile offset} $tile_before {
+    puts $handle [format "tile clock %s %+.3f ns, after swaps %+.3f ns" $tile $offset [dict get $tile_after $tile]]
+  }
   close $handle
   set handle [open $change_file w]
   dict for {name master} $changes { puts $handle "$name $master" }
@@ -413,6 +485,9 @@ if {$::env(SLEW_STEP) eq "find"} {
   close $handle
   puts "slew: [llength $first] pin misses, [dict size $changes] cells resized, [dict size $ports] ports to buffer, [llength $left] misses left"
   puts "slew: [llength $diodes] tile inputs without a diode"
+  dict for {tile offset} $tile_before {
+    puts [format "slew: tile clock %s %+.3f ns at the slow corner, %+.3f ns after its swaps" $tile $offset [dict get $tile_after $tile]]
+  }
   puts "slew: [llength $clock_first] clock pins over $clock_bar ns, [llength $clocks] clock nets to split, [llength $clock_left] left"
   if {[llength $left]} {
     error "slew: [llength $left] pins stay over the bar ([lindex $left 0]), see $report_file"
@@ -575,6 +650,13 @@ puts "slew: [llength $left] pin misses after the reroute"
 puts "slew: [llength $clock_left] clock pins over $clock_bar ns after the reroute"
 foreach miss $clock_left { puts "slew: clock pin [join $miss { }]" }
 puts [format "slew: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+if {$level eq "ddm_top"} {
+  foreach corner {slow fast} {
+    set text {}
+    dict for {tile offset} [tile_offsets $corner] { lappend text [format "%s %+.3f" $tile $offset] }
+    puts "slew: tile clock offsets after the reroute, $corner: [join $text {, }] ns"
+  }
+}
 report_stage 11_slew
 if {[llength $left]} {
   error "slew: [llength $left] pins stay over the bar after the reroute ([lindex $left 0])"
