@@ -228,7 +228,9 @@ The findings of the following table were raised after release 1.1 was
 signed off. S1 is a fault in the RTL of the ring crossing, fixed there after
 the RTL freeze (specification, section 1.2), and each of its tests fails on
 the RTL before the fix. S2 and S3 are faults of the flow that the project's
-own checks found on the layout of clean-8, fixed in the slew stage.
+own checks found on the layout of clean-8, fixed in the slew stage. S4 is a
+fault of the flow on the tile of clean-9, seen under the tile's own
+constraints, which the clock-path slew check did not then read.
 
 ====  ========  ==============================================  ==============================================  ==================================================
 ID    Severity  Failing case                                    Fix                                             Covering test or run
@@ -260,4 +262,15 @@ S3    medium    Hold repair at global route put                 The slew stage g
                 of Metal5, and the strict antenna deck read
                 414 on the tile's input gate (antenna-strict-6
                 on clean-8).
+S4    medium    The tile's clock port drove the tree's root     The tree stage gives the tile's clock port a    own-checks-13 on clean-10: the tile alone reads
+                buffer and a delay buffer of the tree over the  ``sg13g2_buf_8`` beside it, as the block's      0.045 ns at ``clk`` and 0.177 ns at worst at the
+                wire from the north edge, driven by the         ports have. The slew stage counts the pins of   slow corner, none of 6,754 pins over 0.230 ns.
+                constraints' ``sg13g2_buf_2``. Alone, the tile  a port's net and fails on one over its bar.     clock-slew-alone-1: the same check fails the tile
+                read 0.351 ns at ``clkbuf_0_clk/A``, 0.349 ns   The clock-path slew check judges the tile       of commit 89ad9d1, rebuilt, on these three pins.
+                at ``delaybuf_28_clk/A`` and 0.349 ns at the    alone as well as flat.
+                port at the slow corner in both modes, against
+                the 0.230 ns clock-path limit (clean-9). The
+                slew stage and the clock-path slew check left
+                a port's net to the level above, where the
+                tile's pin reads 0.12 ns.
 ====  ========  ==============================================  ==============================================  ==================================================

@@ -190,3 +190,19 @@ four-state-11,2026-12-27,top,sim,,,,,,,"four_state_sim.sh in clean-9: 13 passed,
 own-checks-12,2026-12-27,both,own,0.189,,0.030,,,,"own checks in clean-9's second invocation: 0 of 8 failed; clock slew tile 0.183 ns and block 0.189 ns, none over 0.230; strict antenna deck passed; insertion 3.427/1.421 ns; current density at most 38.4%"
 scan-shift-10,2026-12-27,both,sim,,,,,,,"scan_shift_sim.sh in clean-9: 17 passed, 0 failed; block chain 7 at 2,446 flops"
 scan-reset-gate-7,2026-12-27,both,sim,,,,,,,"scan_reset_sim.sh (2,500-cycle shift) on the final netlists of clean-9: 3 passed, 0 failed"
+repro-2,2026-12-27,ddm_tile,signoff,0.437,0.000,0.054,,0,409893,"make tile-signoff of 89ad9d1 from an empty build on a new machine: SIGNOFF PASS (28 passed), record 14 of 14 equal to clean-9's recorded figures"
+clock-slew-alone-1,2026-12-27,ddm_tile,own,,,,,,,"clock_slew.tcl with CLOCK_SLEW_ALONE=1 on repro-2's tile: FAIL at slow in func and shift, 3 pins over 0.230 ns (clkbuf_0_clk/A 0.351, delaybuf_28_clk/A 0.349, port clk 0.349); typical 0.212 and fast 0.129 ns pass"
+clean-10,2026-12-27,both,make,,,,,,,"make signoff of 7a36ac4 from an empty build, moved to 8ca927f before the own checks: SIGNOFF PASS at both levels, own checks 1 of 8 failed (tile clock balance: u_tile2 +0.115, u_tile3 +0.139 ns slow), simulations passed; make signoff: 1 steps failed"
+signoff-tile-19,2026-12-27,ddm_tile,signoff,0.378,0.000,0.058,,0,409804,"SIGNOFF PASS (27 passed) in clean-10 with --record: tile clock port buffered, 15.67 mW, port skew 0.236 ns, clock-pin slew 116.3 ps typical"
+clock-slew-alone-2,2026-12-27,ddm_tile,own,,,,,,,"clock_slew.tcl with CLOCK_SLEW_ALONE=1 on signoff-tile-19: 6 passed, worst 0.177 ns slow at clkbuf_leaf_10_clk_regs/A, port clk 0.045 ns"
+release-tile-10,2026-12-27,ddm_tile,release,0.378,0.000,0.058,,0,409804,"signoff run --release on clean-10's tile after signoff-tile-19: SIGNOFF PASS (28 passed)"
+signoff-top-15,2026-12-27,ddm_top,signoff,0.101,0.000,0.048,,0,591834,"SIGNOFF PASS (29 passed) in clean-10 with --record: 92.66 mW, port skew 0.341 ns, clock-pin slew 106.1 ps typical, IR 0.16%; worst setup u_slice2/partial_q[9] to sum_q[20]"
+release-top-7,2026-12-27,ddm_top,release,0.101,0.000,0.048,,0,591834,"signoff run --release on clean-10's block after signoff-top-15: SIGNOFF PASS (30 passed)"
+handoff-7,2026-12-27,both,handoff,,,,,,,"make handoff on clean-10: 31 views read back, 0 failed; block insertion 3.055/1.898/1.272 ns, tile 1.698/1.060/0.705 ns"
+own-checks-13,2026-12-27,both,own,0.101,,0.048,,,,"own checks in clean-10: 1 of 8 failed, tile clock balance (u_tile2 +0.115, u_tile3 +0.139 ns slow, limit 0.10); clock slew flat tile 0.177 and block 0.181 ns, tile alone 0.177 ns; insertion 3.459/1.434 ns; current density at most 38.1%"
+antenna-strict-8,2026-12-27,ddm_top,own,,,,,,,"strict antenna deck in clean-10: PASS, 20 markers, 4 gates at 200.25 within 220"
+power-final-4,2026-12-27,both,power,,,,,,,"flat_power.sh in clean-10: typical func 101.00 mW (sta), 114.78 mW with SRAMs from access counts; slow 97.41, fast 140.11; shift 87.05 / 72.97 / 105.70; 99.96% of pins annotated"
+four-state-12,2026-12-27,top,sim,,,,,,,"four_state_sim.sh in clean-10: 13 passed, 0 failed"
+scan-shift-11,2026-12-27,both,sim,,,,,,,"scan_shift_sim.sh in clean-10: 17 passed, 0 failed; block chain 7 at 2,446 flops"
+scan-reset-gate-8,2026-12-27,both,sim,,,,,,,"scan_reset_sim.sh (2,500-cycle shift) on the final netlists of clean-10: 3 passed, 0 failed"
+slew-trial-2,2026-12-27,ddm_top,slew,0.101,,0.015,,,,"slew stage of 3d175bb on a copy of clean-10's block: tile clock offsets +0.080/-0.027/+0.125/+0.147 ns slow, after three dlygate4sd1_1 to buf_2 swaps and the reroute -0.038/-0.035/-0.005/+0.014 slow, -0.031 to -0.009 fast"

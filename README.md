@@ -10,84 +10,88 @@ each finished 288-cell map on a 32-bit AXI4-Stream port. Four hardened tiles
 specification, the interface, the integration notes and the design review
 are in doc/.
 
-![Routed block, clean-9](runs/ddm_top_routed.png)
+![Routed block, clean-10](runs/ddm_top_routed.png)
 
 ## Status
 
-The design at commit 962161d is signed off. Run clean-9 built both levels
-from an empty build folder with `make signoff`, and a second `make
-signoff` on that build, which rebuilt no stage, gave SIGNOFF PASS for
-`ddm_tile` and `ddm_top` and passed every own check and simulation
-(`make signoff: 0 steps failed`). `signoff run --release` passed at both levels after the
-figures were recorded, and `make handoff` built every view of both levels
-from clean-9's layouts and read all 31 back (handoff-6).
+The design at commit 7a36ac4 gives SIGNOFF PASS at both levels, with one
+of the project's own checks unmet (the tile clock balance, below). Run
+clean-10 built both levels from an empty build folder in one `make signoff`,
+which gave SIGNOFF PASS for `ddm_tile` and `ddm_top`, passed every
+simulation and seven of the eight own checks, and ended with one step
+failed (the own checks). The clone was moved to commit 8ca927f before the
+own checks ran, which changes only the clock-path slew check. Commit
+3d175bb, after clean-10, makes the slew stage balance the tile clock pins
+again on its extraction. Its run from clean-10's ECO databases had not
+ended when these figures were written.
+`signoff run --release` passed at both levels after the figures were
+recorded, and `make handoff` built every view of both levels from
+clean-10's layouts and read all 31 back (handoff-7). The commits after
+8ca927f add records and documents only. Every figure below comes from
+clean-10 unless its row names another run.
 
-The first `make signoff` of clean-9 failed one step. The clone had been
-moved to commit 962161d before any stage that it changes ran, but the tile's
-slew stage had already been stamped with the older script. The block's make
-therefore ran that stage again (it changes nothing in the tile) and wrote
-the tile's GDS again after the tile's sign-off had judged it, so the block's
-sign-off failed `levels` and `lvs` on a tile GDS that no tile run had judged
-(run record clean-9, section 1). The two GDS files differ only in the date
-of their header.
+clean-10 buffers the tile's clock port (design review, S4). Signed off
+alone under its own constraints, clean-9's tile read 0.351 ns at
+`clkbuf_0_clk/A`, 0.349 ns at `delaybuf_28_clk/A` and 0.349 ns at the port
+at the slow corner in both modes, against the 0.230 ns clock-path limit,
+since the constraints' `sg13g2_buf_2` on `clk` drove the tree's roots
+directly. The tree stage now puts a `sg13g2_buf_8` beside the port, as the
+block's ports have, and the tile alone reads 0.045 ns at the port and 0.177
+ns at worst (clock-slew-alone-2). The project's clock-path slew check now
+judges the tile alone as well as flat, and fails clean-9's tile, rebuilt
+from empty, on those three pins (clock-slew-alone-1). The slew stage no
+longer skips clock pins on a port's net.
 
-clean-9 carries two changes of the slew stage since clean-8 (design review,
-S2 and S3). A clock net whose load pin reads over 0.200 ns gets a
-`sg13g2_buf_8` at the middle of its routed path, and a tile input that hold
-repair cut off from its diode gets one of its own. In the block that split
-two clock nets routed over 1.1 mm along the top of the die and gave six of
-`u_tile0`'s west inputs a diode. Every stage file up to the ECO of both
-levels is byte-identical to clean-8's, whose first pass is thereby rebuilt
-from empty. clean-9 also carries the fix of fault S1 found in release 1.1:
-the status request of the ring crossing waits for compute-ready (commit
-34d8800), and the block's case `status_release` and twelve four-state
-power-ups in both reset orders fail on the RTL before it and pass on it.
-The commits after 962161d add records and documents only. Every figure
-below comes from clean-9 unless its row names another run.
+The buffer adds a stage to the tile's insertion delay (1.698 ns at the slow
+corner, against 1.517 ns), so the block's tile clock branch is tuned to
+targets 0.18 ns earlier. Routed, `u_tile2` and `u_tile3` arrive 0.115 and
+0.139 ns after their targets at the slow corner, over the 0.10 ns that the
+tile clock check allows. Sign-off and the flat timing across the hierarchy
+pass with the pins where they are.
 
-No release has been declared from clean-9. Release 1.1 (commit c41c2cd,
-layouts of clean-7) stays the last declared release and carries fault S1. Release 1.0 is commit d617ed6 (run
-clean-6). Each stays buildable from its commit, with its own README and
-figures. Release 1.1 differed from release 1.0 in the tile's drain (W1,
-specification, section 8), the SRAM clock branch, the ECO's bar on weak
-fan-out buffers, the slew stage, the ordered buffer removal and the flat
-power measurement.
+No release has been declared after release 1.1. Release 1.1 (commit
+c41c2cd, layouts of clean-7) stays the last declared release and carries
+faults S1 and S4. Release 1.0 is commit d617ed6 (run clean-6). Each stays
+buildable from its commit, with its own README and figures. Release 1.1
+differed from release 1.0 in the tile's drain (W1, specification, section
+8), the SRAM clock branch, the ECO's bar on weak fan-out buffers, the slew
+stage, the ordered buffer removal and the flat power measurement.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 18,607 cells; 17,465 in release 1.0) | tile-place-3, tile-place-5, clean-9 |
-| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-14 |
-| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-14 |
+| Lags per tile | even, 12 to 20, placed tile nearest 17,000 cells | 12 (tile placed at 18,607 cells; 17,465 in release 1.0) | tile-place-3, tile-place-5, clean-10 |
+| Lags (bench_lags) | 48 to 80 | 48 | signoff-top-15 |
+| Despread-accumulates per lag and cycle | at least 1.0 | 1.0 (48 a cycle) | signoff-top-15 |
 | Sample pass-through | fixed, at most 12 cycles | 10, in every cycle of every top run | v3-top-3 |
 | Tile west edge to accumulator | fixed, at most 6 cycles | 6 (first drain word in tile cycle 11) | v2-tile-final |
-| Status read after a reset | 0 in every field once the handshake has run (specification, section 4.2) | 0 in 5 of 5 captures 0.17 to 0.31 us after a compute release, and in 12 of 12 power-ups | signoff-top-14, four-state-11 |
-| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-18 |
-| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks; the first invocation of clean-9 failed `levels` and `lvs`, see Status) | signoff-top-14, signoff-top-13 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-9, release-top-6 |
-| Setup and hold, tile | slack not negative | setup +0.437 ns, hold +0.054 ns (as release 1.1) | signoff-tile-18 |
-| Setup and hold, block | slack not negative | setup +0.189 ns, hold +0.030 ns (1.1: +0.272, +0.052) | signoff-top-14 |
-| Flat setup and hold across the hierarchy | slack not negative | setup +0.189 ns slow, hold +0.030 ns fast in `func` (1.1: +0.272, +0.052) | own-checks-12 |
-| Port skew, tile and block | 0.3 ns and 0.5 ns | 0.240 ns and 0.356 ns slow (1.1: 0.240 and 0.323) | signoff-tile-18, signoff-top-14 |
-| Clock-pin slew at typical, tile and block | 150 ps | 119.2 ps and 99.1 ps | signoff-tile-18, signoff-top-14 |
-| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree | tile 0.183 ns and block 0.189 ns at the slow corner, none of 27,004 and 9,439 pins over (clean-8: 0.297 ns at one block pin; 1.1: 0.194 ns) | own-checks-12 |
-| Tile clock pins against their targets | within 0.10 ns | +0.006 to +0.072 ns slow, -0.011 to +0.029 ns fast | own-checks-12 |
-| Utilization, tile and block | 52% (band 50 to 54%) | 53.8% and 53.8% | own-checks-12 |
-| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-18, signoff-top-14 |
-| Channels between tiles | 25 um or less | 20.16 um | own-checks-12 |
-| Clock insertion at the sample ports | 5.1 ns or less | 3.427 ns slow, 1.421 ns fast (1.1: 3.643 and 1.503) | own-checks-12 |
-| Static IR drop, tile and block | 2.0% and 1.0% | 0.03% and 0.16% | signoff-tile-18, signoff-top-14 |
-| Current density, tile and block | each layer and cut within its limit | every layer and cut within its limit, at most 38.4% of it (block Metal1, VSS; 1.1: 26.3%) | own-checks-12 |
-| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-9, run record top-route-8 |
-| Power, tile, sign-off (tile's own run) | reported | 15.65 mW (1.0: 20.93 mW) | signoff-tile-18, signoff-tile-12 |
-| Power, block with four tiles, sign-off | reported | 92.63 mW (clean-8: 92.61 mW; 1.1: 90.68 mW; 1.0: 113.46 mW; tiles counted at the tile's own run) | signoff-top-14, signoff-top-11, signoff-top-9 |
-| Power, block flat, sustained workload, `func` | 124.7 mW or less at typical (release 1.1) | typical 114.7 mW, slow 97.4 mW, fast 140.1 mW (clean-8: 114.7, 97.4, 140.0; 1.1: 112.8, 95.7, 137.8; 1.0: 138.6, 117.0, 169.2; SRAMs from access counts), 17.2% below release 1.0 at typical | power-final-3, power-final-2, power-final-1, power-baseline-1 |
-| Power, block flat, `shift` at 25 MHz | reported | typical 87.0 mW, slow 73.0 mW, fast 105.7 mW (1.1: 86.6, 72.6, 105.2; 1.0: 85.5, 71.6, 104.0) | power-final-3, power-baseline-1 |
-| Coverage, lines and branches | 90% | top 100% and 100%, tile 100% and 99.1% | signoff-top-14, signoff-tile-18 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 29 and 19 | signoff-top-14, signoff-tile-18 |
-| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists, after a shift of 2,500 cycles | scan-reset-1, scan-reset-gate-7 |
-| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed (block chain 7 at 2,446 flops, within the 2,500-cycle shift) | scan-shift-10 |
-| Four-state start from reset | no unknown control output | 13 passed, 0 failed: the control outputs (6 checks in one run) and 12 power-ups reading the status part | four-state-11 |
-| Antenna ratios at the tile and SRAM edges (strict deck) | none over 220 (sign-off's notes for this deck) | none over 220: 4 gates at 200.86 to 205.04 within 220, 18 markers (clean-8: 2 gates at 414.46 by `u_tile0`; 1.1: 0 markers) | antenna-strict-7 |
+| Status read after a reset | 0 in every field once the handshake has run (specification, section 4.2) | 0 in 5 of 5 captures 0.17 to 0.31 us after a compute release, and in 12 of 12 power-ups | signoff-top-15, four-state-12 |
+| Tile sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (27 checks; the lock check has no lock beside a fresh clone, `signoff lock` passes here) | signoff-tile-19 |
+| Block sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks) | signoff-top-15 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), block SIGNOFF PASS (30 checks), both after the figures were recorded | release-tile-10, release-top-7 |
+| Setup and hold, tile | slack not negative | setup +0.378 ns, hold +0.058 ns (clean-9 and 1.1: +0.437, +0.054) | signoff-tile-19 |
+| Setup and hold, block | slack not negative | setup +0.101 ns, hold +0.048 ns (clean-9: +0.189, +0.030; 1.1: +0.272, +0.052) | signoff-top-15 |
+| Flat setup and hold across the hierarchy | slack not negative | setup +0.101 ns slow, hold +0.048 ns fast in `func` (clean-9: +0.189, +0.030; 1.1: +0.272, +0.052) | own-checks-13 |
+| Port skew, tile and block | 0.3 ns and 0.5 ns | 0.236 ns and 0.341 ns slow (clean-9: 0.240 and 0.356; 1.1: 0.240 and 0.323) | signoff-tile-19, signoff-top-15 |
+| Clock-pin slew at typical, tile and block | 150 ps | 116.3 ps and 106.1 ps (clean-9: 119.2 and 99.1) | signoff-tile-19, signoff-top-15 |
+| Clock-path slew (0.230 ns, specification, section 7) | every pin of each tree, flat and the tile alone | flat: tile 0.177 ns and block 0.181 ns at the slow corner, none of 27,012 and 9,440 pins over; tile alone under its own constraints: 0.177 ns, none of 6,754 over, port `clk` 0.045 ns (clean-9's tile alone: 3 pins over, 0.351 ns at `clkbuf_0_clk/A`) | own-checks-13, clock-slew-alone-1 |
+| Tile clock pins against their targets | within 0.10 ns | **missed**: slow `u_tile0` +0.072, `u_tile1` -0.035, `u_tile2` +0.115, `u_tile3` +0.139 ns; fast +0.014, -0.032, +0.031, +0.040 ns (clean-9: +0.006 to +0.072 slow) | own-checks-13 |
+| Utilization, tile and block | 52% (band 50 to 54%) | 53.8% and 53.8% | own-checks-13 |
+| Die area, tile and block | 768,100 to 797,200 and 6,030,800 to 6,140,100 um2 | 774,132 and 6,065,380 um2 | signoff-tile-19, signoff-top-15 |
+| Channels between tiles | 25 um or less | 20.16 um | own-checks-13 |
+| Clock insertion at the sample ports | 5.1 ns or less | 3.459 ns slow, 1.434 ns fast (clean-9: 3.427 and 1.421; 1.1: 3.643 and 1.503) | own-checks-13 |
+| Static IR drop, tile and block | 2.0% and 1.0% | 0.03% and 0.16% | signoff-tile-19, signoff-top-15 |
+| Current density, tile and block | each layer and cut within its limit | every layer and cut within its limit, at most 38.1% of it (block Metal1, VDD; clean-9: 38.4%; 1.1: 26.3%) | own-checks-13 |
+| Block grid | Metal5, TopMetal1, TopMetal2 | Metal5 straps over the block's rows outside the SRAM band | clean-10, run record top-route-8 |
+| Power, tile, sign-off (tile's own run) | reported | 15.67 mW (clean-9: 15.65 mW; 1.0: 20.93 mW) | signoff-tile-19, signoff-tile-12 |
+| Power, block with four tiles, sign-off | reported | 92.66 mW (clean-9: 92.63 mW; 1.1: 90.68 mW; 1.0: 113.46 mW; tiles counted at the tile's own run) | signoff-top-15, signoff-top-11, signoff-top-9 |
+| Power, block flat, sustained workload, `func` | 124.7 mW or less at typical (release 1.1) | typical 114.8 mW, slow 97.4 mW, fast 140.1 mW (clean-9: 114.7, 97.4, 140.1; 1.1: 112.8, 95.7, 137.8; 1.0: 138.6, 117.0, 169.2; SRAMs from access counts), 17.2% below release 1.0 at typical | power-final-4, power-final-3, power-final-1, power-baseline-1 |
+| Power, block flat, `shift` at 25 MHz | reported | typical 87.0 mW, slow 73.0 mW, fast 105.7 mW (1.1: 86.6, 72.6, 105.2; 1.0: 85.5, 71.6, 104.0) | power-final-4, power-baseline-1 |
+| Coverage, lines and branches | 90% | top 100% and 100%, tile 100% and 99.1% | signoff-top-15, signoff-tile-19 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 15, tile 29 and 19 | signoff-top-15, signoff-tile-19 |
+| Reset after scan shift | first map equals the model's | 3 of 3 seeds pass, RTL and final netlists, after a shift of 2,500 cycles | scan-reset-1, scan-reset-gate-8 |
+| Scan shift, every chain of both levels | each chain its length | 17 passed, 0 failed (block chain 7 at 2,446 flops, within the 2,500-cycle shift) | scan-shift-11 |
+| Four-state start from reset | no unknown control output | 13 passed, 0 failed: the control outputs (6 checks in one run) and 12 power-ups reading the status part | four-state-12 |
+| Antenna ratios at the tile and SRAM edges (strict deck) | none over 220 (sign-off's notes for this deck) | none over 220: 4 gates at 200.25 within 220, 20 markers (clean-9: 4 gates at 200.86 to 205.04; clean-8: 2 gates at 414.46 by `u_tile0`; 1.1: 0 markers) | antenna-strict-8 |
 
 Closed: the specification, the bit-exact model, the RTL of both levels
 (frozen; the ring crossing gained an assertion on the status snapshot's
@@ -98,30 +102,36 @@ level with a clock-path transition limit, sign-off and the release bars of
 both levels from `make signoff`, the block grid on Metal5, TopMetal1
 and TopMetal2, the clock-path slew of both levels, the strict antenna deck
 on the block's GDS, the port skew of both
-levels, flat timing across the hierarchy, the tile clock branch balance,
-antennas in sign-off, the flat power measurement, stages rebuilt by content
+levels, flat timing across the hierarchy, the clock-path slew of the tile
+alone, antennas in sign-off, the flat power measurement, stages rebuilt by content
 stamps, the hand-off views with their read-back check (`make handoff`), the
 integration notes (doc/integration.rst), release 1.1's power target, and
-faults S1, S2 and S3 of the design review.
+faults S1, S2, S3 and S4 of the design review.
 
-Open: signoff/pending is empty. W2 (clock buffers sized to their loads)
-and W4 (a clock gate on the block's SRAM read registers) were not built
-(specification, section 8.3).
+Open: signoff/pending is empty. The tile clock branch balance is missed:
+at the slow corner `u_tile2`'s clock pin arrives 0.115 ns and `u_tile3`'s
+0.139 ns after their targets, against 0.10 ns (own-checks-13, design
+review P11). The block's tree stage tuned them to -0.014 and -0.011 ns on
+its placement estimates, and the routed branch to them is 0.108 and 0.129
+ns slower than that estimate. No stage tunes the branch again after
+routing. W2 (clock buffers sized to their loads) and W4 (a clock gate on
+the block's SRAM read registers) were not built (specification, section
+8.3).
 
 Weaknesses seen in the runs:
 
-- The block's hold slack at sign-off fell from +0.052 ns (clean-7) to
-  +0.030 ns, on a path from an SRAM read register to the detector. The
-  slew stage's report, on the flow's own port constraints, reads +0.004 ns
-  from `steer_valid` to `steer_taken`. Both are met, and neither has the
-  margin of release 1.1.
+- The block's setup slack at sign-off is +0.101 ns (clean-9: +0.189 ns),
+  on its own path from `u_slice2/partial_q[9]` to `u_slice2/sum_q[20]`
+  through a `sg13g2_buf_1` fan-out buffer with 1.14 ns of slew. Its hold
+  slack is +0.048 ns (release 1.1: +0.052 ns), and the slew stage's
+  report, on the flow's own port constraints, reads +0.015 ns.
 - The sample input ports' setup slack at the slow corner fell from 2.757 ns
-  (clean-7) to 1.658 ns, so the upstream copy's output may now lead the
-  block's clock by at most 3.40 ns less the wire delay, against 4.49 ns
+  (clean-7) to 1.526 ns, so the upstream copy's output may now lead the
+  block's clock by at most 3.28 ns less the wire delay, against 4.49 ns
   before (integration notes, section 4.2).
 - `test_mode` gets no port buffer at placement, because buffer_ports skips
   an input under case analysis. The slew stage adds one only when the net
-  is over its bar, as in clean-8 and clean-9. Buffering such inputs at
+  is over its bar, as in clean-8 to clean-10. Buffering such inputs at
   placement would change every later stage of the block and was not done.
 - The slew stage mends three kinds of fault after routing that earlier
   stages leave: port nets and drivers over the slew bar, clock nets over
@@ -143,9 +153,9 @@ Weaknesses seen in the runs:
   later, capture 0.15 us after it) samples the capture in the cycle in
   which the status copy first loads. It fails on the RTL before the fix only
   because that RTL ran its handshake a cycle earlier.
-- The block's ECO estimates new nets as short. In clean-8 and clean-9 its first reroute
-  met setup (+0.189 ns), where clean-7's missed by 0.016 ns and needed a
-  second round.
+- The block's ECO estimates new nets as short. In clean-8 to clean-10 its
+  first reroute met setup (+0.107 ns in clean-10), where clean-7's missed
+  by 0.016 ns and needed a second round.
 - The slew stage's bar in the block, 1.75 ns at the slow corner, is 70% of
   `sg13g2_buf_1`'s Liberty limit. It was chosen because a bar of 1.25 ns
   left 16 pins (ports and reset synchronizers) that sizing cannot clear,
@@ -158,7 +168,7 @@ Weaknesses seen in the runs:
   with W1 (run record verif-mutants-3). The locked benches wait for the
   next release that changes them.
 - The failing cases of the own checks are not part of `make signoff`, and
-  were run beside it on the same build (own-checks-fail-6).
+  were run beside it on the same build (own-checks-fail-7).
 - Stamps do not hash ORFS's own scripts or the tool binaries.
 - The flow's scan chain report of the tile gives 474 to 475 flops a chain,
   while the scan shift simulation of the final netlist counts 474 to 500.
