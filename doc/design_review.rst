@@ -230,7 +230,9 @@ the RTL freeze (specification, section 1.2), and each of its tests fails on
 the RTL before the fix. S2 and S3 are faults of the flow that the project's
 own checks found on the layout of clean-8, fixed in the slew stage. S4 is a
 fault of the flow on the tile of clean-9, seen under the tile's own
-constraints, which the clock-path slew check did not then read.
+constraints, which the clock-path slew check did not then read. S5 is a
+fault of the flow that the tile clock check found on clean-10, fixed in the
+slew stage.
 
 ====  ========  ==============================================  ==============================================  ==================================================
 ID    Severity  Failing case                                    Fix                                             Covering test or run
@@ -273,4 +275,13 @@ S4    medium    The tile's clock port drove the tree's root     The tree stage g
                 slew stage and the clock-path slew check left
                 a port's net to the level above, where the
                 tile's pin reads 0.12 ns.
+S5    medium    The block's tree stage tunes each tile's clock  The slew stage reads the offsets on its         own-checks-14 on clean-11: every tile clock pin
+                chain with delay cells on its placement         extraction, and a tile more than 0.05 ns off    within 0.038 ns of its target at both corners
+                estimates. With the tile's insertion 0.18 ns    at the slow corner gets one delay cell of its   (-0.038 to +0.014 ns slow); the slew stage changed
+                larger after S4, it tuned ``u_tile2`` and       chain changed for the next faster or slower     one ``sg13g2_dlygate4sd1_1`` to ``sg13g2_buf_2``
+                ``u_tile3`` to -0.014 and -0.011 ns, and        cell, while that brings the pin nearer its      on the chains to ``u_tile0``, ``u_tile2`` and
+                routed they arrived +0.115 and +0.139 ns from   target.                                         ``u_tile3``
+                their targets at the slow corner, against the
+                tile clock check's 0.10 ns (own-checks-13 on
+                clean-10).
 ====  ========  ==============================================  ==============================================  ==================================================

@@ -74,15 +74,17 @@ over 0.200 ns at the middle of its routed path, and to give a diode to each
 tile input that hold repair cut off from its own (design review, S2 and S3,
 commit 962161d). The tile's clock port was then given a buffer of its own,
 so that the tile meets the clock-path limit under its own constraints
-(design review, S4, commit 7a36ac4). The layouts of that design come from
-run clean-10, a ``make signoff`` from an empty build with its figures
-recorded. Both levels gave SIGNOFF PASS (signoff-tile-19, signoff-top-15),
-the release bars passed after the figures were recorded (release-tile-10,
-release-top-7), every simulation and seven of the eight own checks passed
-(own-checks-13), and the hand-off views of both levels were built and read
-back from the same layouts (handoff-7). The tile clock balance check failed
-(``u_tile2`` +0.115 ns and ``u_tile3`` +0.139 ns at the slow corner, against
-0.10 ns). No release has been declared from that design.
+(design review, S4, commit 7a36ac4), and the slew stage was made to balance
+the tile clock pins again after routing (design review, S5, commit
+3d175bb). The layouts of that design come from run clean-11, a ``make
+signoff`` with its figures recorded, which rebuilt the slew stages and all
+that follows on the build of run clean-10, itself a ``make signoff`` from an
+empty build. Both levels gave SIGNOFF PASS (signoff-tile-20,
+signoff-top-16), the release bars passed after the figures were recorded
+(release-tile-11, release-top-8), every own check and simulation passed
+(own-checks-14), and the hand-off views of both levels were built and read
+back from the same layouts (handoff-8). That design is signed off. No
+release has been declared from it.
 
 Release 1.1 is commit c41c2cd. Its layouts come from run clean-7, a ``make
 signoff`` from an empty build of commit 16985e7, whose stage inputs are
@@ -774,8 +776,8 @@ the ECO 2.7 mW. ``shift`` rose by 1.2% to 1.4%. Sign-off's figures fell from
 20.93 to 15.65 mW for the tile (signoff-tile-14) and from 113.5 to 90.7 mW
 for the block (signoff-top-11).
 
-The layouts of clean-10, after release 1.1, draw 114.8 mW at the typical
-corner in ``func`` (power-final-4), 97.4 mW slow and 140.1 mW fast, and
+The layouts of clean-11, after release 1.1, draw 114.8 mW at the typical
+corner in ``func`` (power-final-5), 97.4 mW slow and 140.1 mW fast, and
 87.0, 73.0 and 105.7 mW in ``shift``, within 0.05 mW of clean-9's
 (power-final-3). The SRAMs' share is unchanged at 23.3 mW, so the 2.0 mW
 over release 1.1 lie in the cells, whose split between block and tiles was

@@ -151,7 +151,9 @@ ns at the slow corner (report 7_cts.tile_clock.rpt), against targets that
 the larger tile insertion moved 0.18 ns earlier. Routed and extracted,
 ``u_tile2`` and ``u_tile3`` arrive 0.108 and 0.129 ns later than that
 estimate, while ``u_tile1`` arrives 0.096 ns earlier. The cause of the
-difference was not read, and no stage tunes the branch after routing.
+difference was not read. At 7a36ac4 no stage tuned the branch after
+routing, and commit 3d175bb adds that to the slew stage (run record
+clean-11).
 Sign-off and the flat timing across the hierarchy pass with the pins where
 they are.
 

@@ -206,3 +206,17 @@ four-state-12,2026-12-27,top,sim,,,,,,,"four_state_sim.sh in clean-10: 13 passed
 scan-shift-11,2026-12-27,both,sim,,,,,,,"scan_shift_sim.sh in clean-10: 17 passed, 0 failed; block chain 7 at 2,446 flops"
 scan-reset-gate-8,2026-12-27,both,sim,,,,,,,"scan_reset_sim.sh (2,500-cycle shift) on the final netlists of clean-10: 3 passed, 0 failed"
 slew-trial-2,2026-12-27,ddm_top,slew,0.101,,0.015,,,,"slew stage of 3d175bb on a copy of clean-10's block: tile clock offsets +0.080/-0.027/+0.125/+0.147 ns slow, after three dlygate4sd1_1 to buf_2 swaps and the reroute -0.038/-0.035/-0.005/+0.014 slow, -0.031 to -0.009 fast"
+clean-11,2026-12-27,both,make,,,,,,,"make signoff of 3d175bb on a copy of clean-10's build: slew stages and all after them rebuilt; the block's slew stage swapped three tile clock delay cells; SIGNOFF PASS at both levels, own checks 0 of 8 failed, simulations passed; make signoff: 0 steps failed"
+signoff-tile-20,2026-12-27,ddm_tile,signoff,0.378,0.000,0.058,,0,409804,"SIGNOFF PASS (27 passed) in clean-11 with --record on the tile GDS written again (figures as signoff-tile-19)"
+signoff-top-16,2026-12-27,ddm_top,signoff,0.101,0.000,0.048,,0,591817,"SIGNOFF PASS (29 passed) in clean-11 with --record: 92.66 mW, port skew 0.341 ns, clock-pin slew 106.1 ps typical, IR 0.16%"
+release-tile-11,2026-12-27,ddm_tile,release,0.378,0.000,0.058,,0,409804,"signoff run --release on clean-11's tile after signoff-tile-20: SIGNOFF PASS (28 passed)"
+release-top-8,2026-12-27,ddm_top,release,0.101,0.000,0.048,,0,591817,"signoff run --release on clean-11's block after signoff-top-16: SIGNOFF PASS (30 passed)"
+handoff-8,2026-12-27,both,handoff,,,,,,,"make handoff on clean-11: 31 views read back, 0 failed; block insertion 3.055/1.898/1.272 ns, tile 1.698/1.060/0.705 ns"
+own-checks-14,2026-12-27,both,own,0.101,,0.048,,,,"own checks in clean-11: 0 of 8 failed; tile clock offsets -0.038 to +0.014 ns slow, -0.032 to -0.009 ns fast; clock slew flat tile 0.177 and block 0.181 ns, tile alone 0.177 ns; insertion 3.459/1.434 ns; current density at most 38.1%"
+antenna-strict-9,2026-12-27,ddm_top,own,,,,,,,"strict antenna deck in clean-11: PASS, 20 markers, 4 gates at 200.25 within 220"
+power-final-5,2026-12-27,both,power,,,,,,,"flat_power.sh in clean-11: typical func 101.00 mW (sta), 114.78 mW with SRAMs from access counts; slow 97.41, fast 140.11; shift 87.05 / 72.97 / 105.70; 99.96% of pins annotated"
+four-state-13,2026-12-27,top,sim,,,,,,,"four_state_sim.sh in clean-11: 13 passed, 0 failed"
+scan-shift-12,2026-12-27,both,sim,,,,,,,"scan_shift_sim.sh in clean-11: 17 passed, 0 failed; block chain 7 at 2,446 flops"
+scan-reset-gate-9,2026-12-27,both,sim,,,,,,,"scan_reset_sim.sh (2,500-cycle shift) on the final netlists of clean-11: 3 passed, 0 failed"
+own-checks-fail-7,2026-12-27,both,own,,,,,,,"make own-checks-fail on clean-10: every bad input failed as intended, the two new clock-slew cases (tile alone under the lowered limit, tile SPEF with half its nets) among them"
+own-checks-fail-8,2026-12-27,both,own,,,,,,,"make own-checks-fail on clean-11: every bad input failed as intended"
